@@ -1,0 +1,113 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. A second set of cases (S1 to S4) was
+worked later from the plan and the requirements. Each row gives the
+failing case against the plan, its severity, the fix now in the
+specification, and the testbench run or timing check that covers it.
+Runs are named by their ``+test=`` argument in the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One single-port element map with a write per packet sent and a read
+       per response: 28 accesses in 17.6 cycles for random traffic, which
+       caps the rate at 63%.
+     - High
+     - One access per packet. A returning tag goes to the next waiting
+       packet, whose entry is written in the access that reads the old one.
+       A packet takes a pool tag only in a cycle without a response.
+     - ``workload`` (rate), ``banks`` (paired access returns the old entry
+       and stores the new one)
+   * - R2
+     - With 16 builders the worst mix makes 18 packets, so 18 response
+       beats in 17.6 cycles.
+     - High
+     - ``N_BUILDERS`` at most 15, where the worst mix makes 17 packets.
+     - ``worstmix``
+   * - R3
+     - Each macro read counted as two cycles instead of three edges, so
+       ``m_res_valid`` rose in cycle 9 or 10, and a completing packet with
+       elements 0, 8, 16 and 24 in one bank added three more.
+     - High
+     - Tag drives the map address register, completion tracked per line,
+       lowest element of each bank written first. Planned at 8 cycles.
+     - ``latency`` (prints the latency figure, includes the stride-8 case)
+   * - R4
+     - A registered ``m_pkt_ready`` lets the packetizer present a beat only
+       every second cycle (88% of the rate).
+     - High
+     - Ready drives only the output-stage load enables, behind a skid
+       register that the packer sees as a register.
+     - ``workload`` with ready high, ``backpressure`` with ready toggling
+   * - R5
+     - A host reset alone cleared the tag pool while responses were in
+       flight; a core reset alone let the ingress take the tail of a batch
+       as a new one.
+     - High
+     - Per-domain resets as specified, truncated batches marked kind 1,
+       discard to the next ``tlast`` after a core reset, 16-beat cut, empty
+       batches, unknown tags dropped, each counted.
+     - ``reset_host``, ``reset_core``, ``reset_both``, ``malformed``
+   * - R6
+     - If staged writes win over line reads, a cycle with all eight return
+       banks free comes about 12% of the time and lines wait 32 cycles a
+       batch.
+     - Medium
+     - A line read takes all eight banks in its cycle, writes wait.
+     - ``workload``, ``backpressure`` (result link held and released)
+   * - R7
+     - A trunk fed from the west spreads the port registers by 145 to
+       180 ps against 45 ps.
+     - High
+     - Matched trunk to a root in the middle of the strip.
+     - Port-register skew script after the clock tree, and the sign-off
+       clock check (not in simulation)
+   * - R8
+     - About -35 ps of hold on each of 1,834 macro inputs at the fast
+       corner, 5,500 to 9,200 hold buffers if repaired blindly.
+     - Medium
+     - Macro clock pins joined above the register leaves, so macros are
+       clocked about 40 ps early; remaining buffers budgeted in the
+       channels.
+     - Hold at FF on the macro inputs after placement, sign-off slack
+       (not in simulation)
+   * - S1
+     - After a core reset with the stream idle at a batch boundary, the
+       ingress discarded the whole next batch, so the host waited forever.
+     - High
+     - A host-domain flag records whether the stream is inside a packet;
+       only then is the rest discarded.
+     - ``reset_core`` (reset at a boundary, then a full batch)
+   * - S2
+     - A batch whose last response returned before it closed (a full
+       packet sent at the limit, then a last beat with no valid element,
+       or a host reset) never completed, and 64 such batches hung the
+       engine.
+     - High
+     - Completion is also checked when the batch closes, once per batch
+       even when both events fall in one cycle.
+     - ``malformed``
+   * - S3
+     - Output stages loaded only while ready was high, so a receiver that
+       waits for valid before raising ready deadlocked the link.
+     - High
+     - Load enable is ready OR a registered empty flag, one gate at the
+       root of the buffer tree.
+     - ``backpressure`` (ready raised only after valid)
+   * - S4
+     - With one crossbar lane per response lane, the worst mix at 15
+       builders needs 17 steering cycles plus line reads, 20 to 21 core
+       cycles a batch against 17.6.
+     - High
+     - The scatter selects any staged lane for any bank, so several
+       single-element responses are steered in one cycle.
+     - ``worstmix``

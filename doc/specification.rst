@@ -1,0 +1,384 @@
+Alderney-AVE specification
+==========================
+
+Alderney-AVE is the batched atomic vector engine of the NIC. GPU threads
+hand it batches of up to 32 atomic operations (32- or 64-bit fetch-add, or
+32-bit compare-swap), each element with its own destination node and
+remote offset. The engine bins the elements by destination into packets
+of up to eight, sends the packets to the transport engine, collects the
+old values that come back, and returns each finished batch to the DMA
+write engine as 512-bit result lines. It sustains two elements per host
+cycle, one 32-element batch every 16 host cycles.
+
+The block is one flat level, ``alderney_ave``, built on ASAP7 with a
+seven-layer metal stack (M1 to M7) and 17 SRAM macros. What the ports and
+registers do is given in :doc:`interface`. This page describes how the
+engine is built, and derives its main sizes and margins.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 909 ps (1.1 GHz)
+     - Everything after the crossing FIFO
+   * - ``host_clk``
+     - 1000 ps
+     - Ingress and the write side of the crossing FIFO
+
+``host_clk`` is asynchronous to ``core_clk``. It follows the PCIe
+reference clock, whose spread-spectrum modulation is a triangular
+down-spread of up to 5000 ppm, so the period only ever lengthens, to at
+most 1005 ps. Timing is therefore closed at the unspread 1000 ps, which is
+the worst case. The crossing FIFO does not depend on the phase or the
+ratio of the clocks.
+
+There are two modes. In ``func`` the scan enable ``scan_en`` is 0. In
+``shift`` it is 1 and the tester drives both clock ports at 100 MHz, so
+the shift constraints create both clocks on the same ports at 10 ns.
+There is no clock multiplexer.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``ave_ingress``
+     - host
+     - Pin registers, beat checks, 16-beat cut, discard after a core reset, FIFO write
+   * - ``ave_cdc_fifo``
+     - both
+     - Asynchronous FIFO of 8 beats with Gray pointers
+   * - ``ave_sorter``
+     - core
+     - Beat dispatch, ``N_BUILDERS`` per-destination builders, flush queue, request bank writes
+   * - ``ave_config``
+     - core
+     - Packet element limit, status counters, status line
+   * - ``ave_batch_table``
+     - core
+     - 64 batch slots: host tag, size, valid mask, completion count
+   * - ``ave_request_banks``
+     - core
+     - Eight 256x128 SRAMs holding the elements of batches in flight
+   * - ``ave_packetizer``
+     - core
+     - Tag pool, four assembly buffers, gather through an 8x8 128-bit crossbar, link packing
+   * - ``ave_element_map``
+     - core
+     - One 256x128 SRAM, the element indices of each outstanding packet by tag
+   * - ``ave_scatter``
+     - core
+     - Response registers, staging, steering of old values into the return banks, completion counts
+   * - ``ave_return_banks``
+     - core
+     - Eight 256x64 SRAMs holding the old values of batches in flight
+   * - ``ave_result``
+     - core
+     - Completion pick, line reads, result link
+
+SRAMs, clock gates and synchronizers sit behind the wrappers
+``ave_sram_256x128``, ``ave_sram_256x64``, ``ave_clock_gate``,
+``ave_sync`` and ``ave_reset_sync``.
+
+A request beat is registered at the pins, checked, and written into the
+crossing FIFO. On the core side the sorter takes one beat per cycle. The
+first beat of a batch takes a free batch slot. Each valid element is
+written at once into its request bank, and the sorter only keeps its
+index, 0 to 31, in the builder of its destination. When a builder closes,
+its descriptor (destination, slot, count and up to eight indices) enters
+the flush queue. The packetizer takes descriptors in order, gives each a
+packet tag, writes the tag's element map entry, gathers the elements from
+the request banks, and packs the packet onto the link. When the response
+comes back, its tag reads the map entry, the scatter steers each old value
+into its return bank, and the batch's completion count grows by the
+packet's element count. A complete batch is read out line by line to the
+result link, and its slot is freed.
+
+Banks and rows
+~~~~~~~~~~~~~~
+
+Element ``i`` of the batch in slot ``s`` lives in bank ``i mod 8`` at row
+``4s + i/8``, in both the request banks and the return banks. Each bank
+row is one element, and each bank therefore holds exactly four elements
+of every batch, whatever the destinations. Result line ``k`` is row
+``4s + k`` of all eight return banks, read in one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Word
+     - Use
+   * - Request bank 0 to 7
+     - ``fakeram_256x128``
+     - Operand (64), offset (48), opcode (2), 14 bits zero
+     - 64 slots of 4 rows
+   * - Element map
+     - ``fakeram_256x128``
+     - Slot (6), count (4), eight indices (40), 78 bits zero
+     - One word per packet tag
+   * - Return bank 0 to 7
+     - ``fakeram_256x64``
+     - Old value (64)
+     - 64 slots of 4 rows
+
+The request-bank word is also the slot word of the packet link, so the
+gather moves words unchanged. Ingress writes take priority over gather
+reads at a request bank. At the return banks a line read takes all eight
+banks in its cycle and steered writes wait.
+
+Sorter
+~~~~~~
+
+The sorter applies the grouping rules of :doc:`interface` to two
+elements a cycle. Each builder holds a destination, the slot and up to
+eight element indices, never the payload. Matching compares both
+elements of a beat against every open builder at once. When an element
+needs a builder and none is free, the builder opened first is closed,
+the eviction is counted, and the beat waits one cycle.
+
+At the end of a batch every open builder closes in the same cycle, so
+that all builders are free for the next batch. The flush queue holds
+snapshots of the builders, each with a mask of those that closed, and
+hands out one descriptor a cycle in close order. It is only full when
+the packetizer is held back by the packet link.
+
+Packetizer and element map
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The element map has one port. Each packet needs a write when it gets its
+tag and a read when its response returns, and both are done in one
+access. When a response arrives, its tag addresses the map. If a
+descriptor is waiting for a tag, it takes the returning tag, and its
+entry is written in the same access that reads the old one (the macro
+returns the old word on a write cycle). Otherwise the tag returns to the
+pool. In a cycle without a response, a waiting descriptor takes a tag
+from the pool with a write-only access. A response never waits, and a
+packet waits for a tag only while the pool is empty. A response whose tag
+is not outstanding reads the map, is dropped, and pairs with nothing.
+
+Up to four packets are in assembly. Each cycle every request bank serves
+one pending element of those packets, oldest packet first, and every
+lane of the 8x8 crossbar carries one element to its position in the
+assembly buffer. Conflicting packets therefore proceed side by side.
+Packets leave in the order in which their builders closed.
+
+The link stage is an output register with a skid register behind it.
+``m_pkt_ready``, ORed with a registered empty flag, is the load enable of
+the output register and of nothing else. The packer upstream only sees
+whether the skid register is free, which is a register, so the link runs
+one beat every cycle and ``m_pkt_valid`` never waits for ready. The
+result link is built the same way.
+
+Scatter, completion and result
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to four response beats wait in staging. Each cycle every return bank
+takes one pending old value, from the oldest beat first and the lowest
+element index first, through a select from any staged lane to any bank.
+A beat whose lanes fall in one bank takes them over extra cycles while
+other banks go on. Because any lane can reach any bank, single-element
+responses, which all use lane 0, are steered up to eight a cycle.
+
+The completion count of a batch is a one-cycle read-modify-write of
+flops, so back-to-back responses of one batch merge without a bubble. A
+batch is complete when it is closed and its count equals its number of
+valid elements. This is checked at every count update and also when the
+batch closes, because a batch can close after its last response has
+returned, or with no valid element at all. A line is read once no staged
+old value of that line is still waiting for its bank.
+
+Response-to-result latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each macro read spans three edges: the address registered beside the
+macro, the access, and the output register. The response that completes
+a batch, without contention, reaches the result link in eight core
+cycles against the limit of nine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - E0
+     - Response captured in the pin register
+   * - E1
+     - Element map address registered beside the macro (tag, and the paired write)
+   * - E2
+     - Map access
+   * - E3
+     - Map entry registered into the staging entry
+   * - E4
+     - Completion count updated and completion flagged; the response's old
+       values in the return-bank input registers
+   * - E5
+     - Return-bank write; line 0 read address registered
+   * - E6
+     - Line 0 read access
+   * - E7
+     - Bank output registers
+   * - E8
+     - Result output register, ``m_res_valid`` high
+
+A completing packet whose elements share a bank (elements 0, 8, 16 and
+24 all sit in bank 0) writes its line 0 element first, so line 0 is not
+delayed. Line 0 holds exactly one element in each bank.
+
+Throughput
+----------
+
+The host delivers at most one beat per 1.000 ns and the core takes one
+per 0.909 ns, a margin of 10%. A batch of 16 beats arrives every 17.6
+core cycles.
+
+With ``N`` builders and at most ``N`` destinations, a batch makes at most
+``(N - 1) + ceil((33 - N) / 8)`` packets at the default limit of 8: the
+worst mix puts one element on each of ``N - 1`` destinations and the
+rest on one. Each packet costs one response beat, one map access and one
+crossbar cycle. ``N = 16`` gives 18 packets, more than a link of one
+response a cycle carries in 17.6 cycles, so ``N_BUILDERS`` is at most 15,
+where the worst mix (14 single-element destinations and one with 18
+elements) makes 17 packets.
+
+A packet of ``n`` elements takes ``ceil(n/2)`` half beats on the packet
+link. The worst mix at 15 builders takes 14 + 4 + 4 + 1 = 23 halves,
+which is 12 beats per batch, well under 17.6. Random traffic over 15
+destinations makes about 13 packets a batch. At the return banks each bank
+takes four writes and four line reads per batch, 8 of 17.6 cycles.
+
+The rate also needs the transport round trip to stay below about 300
+core cycles, since 256 tags cover about 19 batches of 13 packets. A lower
+packet element limit costs rate.
+
+Crossing FIFO depth
+~~~~~~~~~~~~~~~~~~~
+
+The write side sees a read in about four host cycles (one core cycle to
+update the read pointer, two synchronizer stages, one cycle to update
+``s_req_tready``), and the read side sees a write in about four core
+cycles. The ingress stops at two free entries, since its ready is a
+register. Eight entries cover the round trip of about eight cycles at
+full rate, so the FIFO never throttles a host that sends one beat a
+cycle into a core that takes one beat a cycle.
+
+Resets
+------
+
+Each reset port has a synchronizer in both domains, so four synchronized
+resets exist: ``host_rst`` and ``core_rst`` in their own domains, and the
+other domain's view of each. Every flop resets synchronously, since the
+ASAP7 scan flops have no asynchronous reset, and the clocks must run
+during reset. The write side of the crossing FIFO is reset by either
+host-domain view, and the read side by either core-domain view, so either
+reset empties both pointers.
+
+The minimum reset length is 16 ns, which is 16 host cycles and 17 core
+cycles. A reset synchronizer has three stages, so the synchronized reset
+is asserted for at least 13 cycles of each clock, which clears every
+pipeline (the longest, from the response pins to the result link, is 8
+cycles deep) and overlaps the reset of both FIFO sides.
+
+A host reset alone resets the ingress and the FIFO. The core sees the
+host reset through its synchronizer, ends the batch that is open after
+its last element that reached the core, and completes it normally with
+kind 1. Nothing else in the core changes, so packets and responses in
+flight go on.
+
+A core reset alone resets the core and the FIFO. The ingress holds
+``s_req_tready`` at 0 until the core is out of reset. It keeps a flag
+that is set by an accepted beat without ``s_req_tlast`` and cleared by one
+with it. If the flag is set when the core leaves reset, the ingress
+discards beats up to and including the next ``s_req_tlast``, so that the
+core restarts on a packet boundary. If the stream was already at a
+boundary, nothing is discarded.
+
+Scan and clock gating
+---------------------
+
+Scan is full scan with muxed-D flops. Flops are swapped to scan flops
+after floorplan and stitched by location after global placement, with
+separate chains for ``core_clk`` and ``host_clk``, so no lockup latch is
+needed. A chain holds at most about 800 flops and never ends on the first
+stage of a synchronizer. The ASAP7 scan flop has only an inverting output,
+which the shift simulation accounts for.
+
+Clock gates serve wide registers that load rarely: the FIFO entries, the
+flush queue snapshots, the assembly buffers and the staging entries.
+Each is an ``ave_clock_gate`` with its test enable on ``scan_en``.
+
+Floorplan
+---------
+
+The block is a strip with its long edges facing its neighbors: the host
+interface controller to the north, the transport engine and the DMA
+write engine to the south, and clocks, reset and scan to the west. The
+outline is a 4:1 rectangle sized so that the cells after synthesis and
+the macros fill 48% of the core, because the crossbars are wire-bound.
+
+- The west end, full height, holds the ingress, the FIFO, the
+  configuration, the batch table and the sorter. The host clock tree
+  stays there.
+- A single macro row lies flush with the north edge, west to east: the
+  eight request banks as four mirrored pairs with their pins facing a
+  shared channel, the element map, then the eight return banks as four
+  columns of two stacked macros in two mirrored pairs. Macros stand
+  upright (R0 or MY) because their pins are on M4 on one side edge.
+- A logic band along the south edge under the macro row joins the pin
+  channels. The packetizer and the ``m_pkt_`` pins sit under the request
+  banks, the scatter and the ``s_rsp_`` pins under the element map and the
+  first return banks, and the result unit and the ``m_res_`` pins at the
+  east end.
+
+North and south pins are on M5, west pins on M4 and M6. The register
+stages beside each macro sit in its channel.
+
+Clock tree
+----------
+
+``core_clk`` enters at the west edge and runs on a matched trunk to a root
+in the middle of the strip, from which the tree is balanced both ways. A
+trunk fed from the west edge would spread the port registers, which run
+from about 70 um to 470 um, by 145 to 180 ps at the slow corner against
+the 45 ps (5% of the period) allowed around the mean. The SRAM clock pins
+are joined to the register tree one or two buffer levels above the
+leaves, so that each macro is clocked about 40 ps early. That covers most
+of the macros' 50 ps input hold (55 ps derated) at the fast corner, and
+the read side has over 500 ps of slack to give.
+
+Power grid
+----------
+
+M1 and M2 carry the follow-pin rails, M5 vertical straps, M6 horizontal
+straps and M7 vertical straps. M7 straps take at most 25% of the M7
+tracks and each of M4, M5 and M6 at most 10%. Over the macros the M5
+straps connect to the macros' M4 supply stripes. The feed points are on
+M7 on a 40 um grid for each net, and they are the sources of the IR
+analysis. Static IR drop is at most 3% on VDD and on VSS, with each
+256x128 macro at 4 mW and each 256x64 macro at 2.5 mW, 56 mW for the 17.
+
+Technology
+----------
+
+A script builds the seven-layer technology at build time from the
+installed kit: the technology LEF without M8, M9, V7 and V8, the layer
+map, the RC set-up and the routing-layer limits. It only removes layers
+and vias, so the kit's rule decks apply unchanged. Standard cells are LVT
+first, with SLVT at most 28% of instances.
+
+Sizing
+------
+
+The number of builders moves the size most. It may be 8 to 15, the upper
+bound coming from the throughput budget above. This build uses 15.

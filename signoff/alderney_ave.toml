@@ -1,0 +1,2 @@
+include = "signoff/alderney_ave.limits.toml"
+design = "design.json"
