@@ -253,9 +253,15 @@ Element ``j`` of a packet (its ``j``-th slot, counted from its start slot)
 is lane ``j`` of the packet's response. The elements of a packet belong
 to one batch and one destination, and stand in increasing element order.
 
-Packet tags are 0 to 255. A tag is outstanding from the beat that starts
-its packet until its response is accepted. No tag is used twice while
-outstanding, so at most 256 packets are outstanding.
+Packet tags are 0 to 255. A tag is outstanding from the moment the engine
+gives it to a packet, which is before the packet's first beat is
+presented, until its response is accepted. No tag is used twice while
+outstanding, so at most 256 packets are outstanding. The transport engine
+must answer only packets that it has received, so a response never
+carries a tag whose packet has not been transferred.
+
+A valid beat always carries half 0, so ``m_pkt_keep`` is never ``2'b00``
+while ``m_pkt_valid`` is high.
 
 Response link (``s_rsp_``)
 --------------------------
@@ -327,8 +333,9 @@ rules as the packet link.
 A batch of ``B`` beats returns ``ceil(B/4)`` result lines. A batch with no
 valid element completes as soon as it ends and returns exactly one line of
 zeros, whatever its length. The lines of one batch leave in order
-(``m_res_line`` 0, 1, 2, 3) and back to back, with ``m_res_last`` on the
-last one.
+(``m_res_line`` 0, 1, 2, 3), with ``m_res_last`` on the last one. No line
+of another batch and no status line comes between them, but idle cycles
+may.
 
 Status line
 ~~~~~~~~~~~
@@ -366,6 +373,16 @@ command, and wrap.
      - Bits 3:0 packet element limit, bits 7:4 ``N_BUILDERS``
    * - 15:11
      - Zero
+
+Word 3 counts only responses whose tag was outstanding. Words 5, 6, 7 and
+9 count a batch or an early close in stream order, so a status command
+sees every batch that came before it on the stream, whatever kind the
+batch ended with. Word 0 counts at a batch's first beat and word 2 when
+the beat that starts a packet is transferred. Word 8 includes the command
+that asks for the line. When one command sets several bits, they act in
+the order ``set_limit``, ``status``, ``clear``, so the status line shows the
+new limit and a clear resets word 8 to 0 after the line has taken it. A
+status line has ``m_res_line`` 0. Status lines leave in command order.
 
 Grouping of elements into packets
 ---------------------------------
@@ -418,9 +435,14 @@ Ordering
 Throughput and latency
 ----------------------
 
-With every link ready and no batch targeting more destinations than
-there are builders, the engine accepts one request beat on every host
-cycle, so a 32-element batch takes 16 host cycles. A response that
+With every link ready, no batch targeting more destinations than there
+are builders, the packet element limit at 8, and a transport round trip
+(from the transfer of a packet's first beat to its response being
+presented) of at most 200 core cycles, the engine accepts one request
+beat on every host cycle, so a 32-element batch takes 16 host cycles.
+The bound on the round trip comes from the 256 tags: the worst mix makes
+17 packets in 17.6 core cycles, so the tags last about 265 core cycles,
+less the engine's own latency. A response that
 completes a batch, accepted on a core clock edge, raises ``m_res_valid``
 with line 0 of that batch no later than 9 core cycles after that edge
 when nothing else is queued for the result link and the return banks.
@@ -451,6 +473,17 @@ Resets
        boundary, nothing is discarded.
    * - Both low
      - Everything is reset. The host stream starts at a packet boundary.
+
+A port stops taking transfers within 5 cycles of its own clock after the
+reset pin behind it falls: ``s_req_tready`` is 0 from 5 host cycles after
+either reset pin falls, and ``s_rsp_ready``, ``m_pkt_valid`` and
+``m_res_valid`` are 0 from 5 core cycles after ``core_rst_n`` falls. A
+beat transferred before that may be lost. If a host reset cuts a batch
+whose last beats were still in the crossing FIFO, the batch returns
+``ceil(P/4)`` lines with kind 1, where ``P`` is the number of its beats
+that reached the core, or one zero line if none of its valid elements
+did. A batch whose first beat never reached the core returns nothing and
+is not counted.
 
 The transport and DMA engines must be reset together with ``core_rst_n``
 (see the integration notes), so no response from before a core reset can

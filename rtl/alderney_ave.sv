@@ -133,6 +133,7 @@ module alderney_ave
   ave_config u_config (
     .clk          (core_clk),
     .rst          (core_rst),
+    .test_en      (scan_en),
     .cmd_valid    (cmd_valid),
     .cmd          (cmd),
     .cmd_tag      (cmd_tag),
@@ -177,6 +178,7 @@ module alderney_ave
   ave_batch_table u_batch_table (
     .clk               (core_clk),
     .rst               (core_rst),
+    .test_en           (scan_en),
     .slot_available    (slot_available),
     .slot_free         (slot_free),
     .slot_alloc        (slot_alloc),

@@ -1,0 +1,314 @@
+Alderney-AVE verification
+=========================
+
+The block is verified by one self-checking testbench,
+``tb/alderney_ave_tb.sv``, written from :doc:`interface` and not from the
+RTL. It instantiates ``alderney_ave`` as ``dut`` and surrounds it with a
+model of each neighbor: the host interface controller on the request
+stream, the transport engine on the packet and response links, and the DMA
+write engine on the result link. A scoreboard checks every beat and line
+against the rules of :doc:`interface`. A Python reference model of the same
+rules, ``model/ave_model.py``, gives the bench a second, independent
+account of the packet grouping.
+
+Running the bench
+-----------------
+
+The bench is run by the sign-off command, which builds it with Verilator
+(``--binary --timing``) and runs it once for each run listed in
+``design.json``, adding ``+period_ns=0.909`` for ``core_clk``:
+
+.. code-block:: sh
+
+   signoff run signoff/alderney_ave.toml --only design,bench
+
+You can also build and run it by hand from the repository root. The SRAM
+wrappers need the kit's ``fakeram_256x128`` and ``fakeram_256x64`` models.
+Note that the kit's model ORs a write into the old word, so use a copy in
+which the write replaces the word:
+
+.. code-block:: sh
+
+   mkdir -p build/models
+   for size in 256x128 256x64; do
+     sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' \
+         $FLOW_HOME/platforms/asap7/verilog/fakeram_$size.v > build/models/fakeram_$size.v
+   done
+   verilator --binary --timing -j 4 -Wno-fatal --top-module alderney_ave_tb --Mdir build/bench \
+       build/models/fakeram_*.v $(python3 -c "import json; print(*json.load(open('design.json'))['files'])") \
+       tb/alderney_ave_tb.sv -o tb
+   build/bench/tb +test=workload +period_ns=0.909
+
+Each run prints its progress, the figures it measures as ``FIGURE name
+value`` lines, a summary, and ``BENCH PASS`` or ``BENCH FAIL`` as its last
+line. Every error is printed with its simulation time. A run stops after
+100 errors, and a watchdog ends it at 400 us of simulated time.
+
+To run the reference model's own test, which also checks that the committed
+grouping cases are current:
+
+.. code-block:: sh
+
+   python3 model/test_model.py
+   python3 model/grouping_cases.py tests/cases/grouping_cases.hex
+
+The second command regenerates ``tests/cases/grouping_cases.hex``, which
+the ``config`` run reads. ``model/test_model.py --hex FILE`` checks another
+case file and fails when one of its groupings differs from the model.
+
+Clocks and resets
+-----------------
+
+``core_clk`` runs at the period given by ``+period_ns`` and ``host_clk`` at
+1.000 ns in every run, with a phase offset between 0 and 999 ps drawn from
+the seed. Spread spectrum on ``host_clk`` is not modelled. Both resets are
+held low for 40 ns from the start with the clocks running and released
+together. Tests that reset again hold a reset low for exactly 16 ns, the
+minimum of :doc:`interface`, or for a random length up to 36 ns.
+
+The bench changes its inputs 100 ps after the clock edge and samples the
+outputs at the edge. A flop of the design behind a gated clock therefore
+never sees an input change at the edge that clocks it.
+
+Models
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Model
+     - Behavior
+   * - Host driver
+     - Sends batch and configuration packets in the order a test queues
+       them, with random ``s_req_tvalid`` gaps where the run asks for them.
+       It keeps a beat stable until it is taken. Every field that the
+       interface ignores carries random values (hole fields, operand bits
+       127:64, ``s_req_tuser`` bits 159:151, the kind and batch tag of later
+       beats, reserved command bits). Operand bits 63:40 of each element
+       carry a token that names its batch and element, so every slot of a
+       packet can be traced back to its request.
+   * - Transport
+     - Takes packet beats, parses the link format, and executes each
+       packet's elements in lane order on a remote memory kept per
+       destination and offset (32-bit and 64-bit fetch-add, 32-bit
+       compare-swap, opcode 3 as a read). Offsets are drawn from 16 values,
+       so elements meet on one address. It returns one response per packet
+       after a round trip of 100 to 250 core cycles, random per packet, so
+       responses return out of order. When several are due it returns one
+       of the three oldest. Lanes at and above the packet count carry
+       random data.
+   * - DMA
+     - Takes result lines and status lines.
+   * - Ready patterns
+     - ``m_pkt_ready`` and ``m_res_ready`` can be held high, toggled every
+       cycle, random, raised only in the cycle after valid is seen, or held
+       low for random windows of 50 to 400 cycles.
+
+The transport and DMA models are reset with ``core_rst_n``, as the
+integration notes require, and drop everything in flight.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Rule in :doc:`interface`
+   * - Lines of each batch: count ``ceil(B/4)``, or one zero line for a
+       batch with no valid element, index 0 to 3 in order, tag, ``last``
+       on the last line, kind 0, 1 or 2
+     - Result link, Batches
+   * - Every result lane equals the old value that the transport model
+       returned for that element. Hole lanes and lanes beyond the last
+       beat are zero.
+     - Result link
+   * - No line leaves before every response of its batch is in
+     - Ordering (results)
+   * - Packet beat format: ``keep`` never ``2'b10`` or ``2'b00``, packets
+       start in slot 0 or 2 and fill consecutive slots across beats,
+       ``dest``, ``tag`` and ``count`` zero in a half without a start,
+       unused slots and element word bits 127:114 zero
+     - Packet link
+   * - Each packet holds elements of one batch and one destination in
+       increasing element order, with operand, offset and opcode as sent,
+       and never more than the batch's limit
+     - Packet link
+   * - The packets of each batch are exactly those of the builder rules,
+       in close order. Only packets that close together at the batch end
+       may change places. Packets of a later batch never precede those of
+       an earlier one.
+     - Grouping of elements into packets, Ordering
+   * - No tag starts a packet while it is outstanding
+     - Packet link
+   * - ``m_pkt_valid`` and ``m_res_valid`` stay high with the beat
+       unchanged until it is taken. Neither waits for ready (checked by
+       the ready-after-valid pattern, which deadlocks otherwise).
+     - Packet link, Result link
+   * - The lines of one batch leave back to back. After a line that is not
+       the last, the next line is valid in the next cycle.
+     - Result link
+   * - Status words 0 to 10 equal the bench's own count when the engine is
+       quiet, and lie within bounds while traffic is in flight. Words 11 to
+       15 are zero.
+     - Status line
+   * - A status line leaves after the lines of every batch that was
+       complete when its command was accepted
+     - Ordering (status command)
+   * - ``s_req_tready``, ``s_rsp_ready``, ``m_pkt_valid`` and
+       ``m_res_valid`` are 0 while the logic behind them is in reset
+     - Resets
+   * - Host reset alone: the open batch ends with kind 1 after its last
+       element that reached the core, and everything else in flight
+       completes normally
+     - Resets
+   * - Core reset alone: nothing from before the reset leaves after it,
+       the rest of an interrupted packet is discarded, and nothing is
+       discarded at a packet boundary. The limit returns to 8 and the
+       counters to 0.
+     - Resets
+   * - No control output is unknown after reset, ``scan_out`` is 0
+     - Clocks and resets
+
+Runs
+----
+
+Each run is selected with ``+test=NAME`` and simulates 3 to 15 us. On the
+RTL every run takes about one second or less.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 26 20
+
+   * - Run
+     - Drives
+     - Measures or checks
+     - Covers
+   * - ``workload``
+     - 160 batches of 16 beats back to back, 32 elements each over at most
+       ``N_BUILDERS`` random destinations (read from status word 10), every
+       link ready, realistic round trip
+     - ``FIGURE host_cycles_per_batch``, fails above 16.0, over batches 20
+       to 150. Also prints ``window_start_ns`` and ``window_end_ns`` of
+       that window. It gives the activity for power.
+     - Throughput, R1, R4, R6
+   * - ``latency``
+     - One batch at a time with the result link idle: single-packet
+       batches, full batches whose last packet (elements 0 to 3, 8 to 11,
+       or stride 8 such as 0, 8, 16, 24) is held back until every other
+       response is in, and random batches
+     - ``FIGURE result_latency_cycles``, the worst over all batches, fails
+       above 9
+     - Throughput and latency, R3
+   * - ``worstmix``
+     - 120 batches with ``N_BUILDERS - 1`` single-element destinations and
+       one destination with the rest, placed at random
+     - ``FIGURE worstmix_host_cycles_per_batch``, fails above 16.0
+     - Grouping, R2, S4
+   * - ``banks``
+     - Full batches whose packets each sit in one bank (elements ``b``,
+       ``b+8``, ``b+16``, ``b+24``) at full rate, stride-8 batches at limits
+       1 to 4, and 40 batches at limit 1 with a short round trip, so that
+       tags freed by responses are given straight to new packets
+     - ``FIGURE banks_host_cycles_per_batch``, fails above 16.0. The count
+       of tags reused within 3 cycles is printed.
+     - R1 (paired map access), R6
+   * - ``backpressure``
+     - Random traffic under each ready pattern on both output links,
+       request gaps up to 80%, response gaps of 30%, then the result link
+       held for 600 cycles with a status command queued behind complete
+       batches, and released
+     - No beat lost or repeated, stable beats, status line order
+     - R4, R6, S3
+   * - ``reset_host``
+     - ``host_rst_n`` alone at random times in random traffic, then swept
+       over 24 points 0.5 ns apart (plus a random offset) after a random
+       accepted beat, so the edge falls in each host and core cycle of a
+       beat's way through the crossing. A new batch is presented from the
+       middle of the reset, so it meets the first edge after the release.
+     - Kind 1 batches, batches before them complete, nothing accepted
+       during the reset, exact status after each settled reset
+     - Resets, R5
+   * - ``reset_core``
+     - ``core_rst_n`` alone the same way. Half of the resets present a
+       response with a tag that is not outstanding, and both output readies
+       are high, in the first cycle after the release. A reset at a packet
+       boundary is followed by a full batch.
+     - Discard of an interrupted packet only, limit back at 8, counters
+       cleared, stray response dropped and counted
+     - Resets, R5, S1
+   * - ``reset_both``
+     - Both resets together, the same way
+     - Everything from before lost, stream restarts at a packet boundary
+     - Resets, R5
+   * - ``malformed``
+     - Batches of 17, 20 and 24 beats with valid elements past beat 16,
+       batches of 1, 5, 16 and 20 beats with no valid element, batches with
+       60% holes, responses with tags that are not outstanding, and a batch
+       of 8 elements to one destination sent at the limit whose last beat
+       (with no valid element) comes after its response, once ended by a
+       last beat and once by a host reset
+     - Kind 2 and the discarded rest, one zero line, dropped responses
+       counted, late completion
+     - Batches, Response link, R5, S2
+   * - ``config``
+     - ``set_limit`` with every value 0 to 15, several commands in one
+       packet, limits changed between batches in flight, status and clear,
+       batches with more destinations than builders, and the 40 grouping
+       cases of the reference model
+     - Status words, limit in force per batch, early closes counted, the
+       bench's builder rules agree with the reference model
+     - Configuration packets, Status line, Grouping
+   * - ``random``
+     - Six rounds of random traffic (1 to 18 beats, 0 to 50% holes, up to
+       32 destinations), random limits, status commands and ready patterns
+     - Every check above
+     - All of the above
+
+Interpretations
+---------------
+
+Where :doc:`interface` leaves a choice, the bench takes the reading below.
+
+- Lines of one batch that leave back to back are in consecutive core
+  cycles.
+- A port may go on working for a few cycles after its reset pin falls, while
+  the reset passes its synchronizers. The bench allows 4 cycles of the port's
+  own clock, and 8 host cycles for ``s_req_tready`` after ``core_rst_n``
+  falls.
+- A tag is outstanding from the transfer of the beat that starts its
+  packet. The bench sends a response with a tag that is not outstanding only
+  while no batch is in the engine, and holds the request stream and
+  ``m_pkt_ready`` until that response is taken.
+- Status word 3 counts only responses with an outstanding tag. Word 8
+  includes the command whose status line it is, and a clear in the same
+  command sets it to 0 afterwards. The bits of one command act in the order
+  ``set_limit``, ``status``, ``clear``. Word 7 also counts empty batches of
+  kind 1 and 2. The status line has ``m_res_line`` 0.
+- Status lines of several commands leave in command order.
+- A valid packet beat carries element words in half 0 at least, so
+  ``m_pkt_keep`` is never ``2'b00``.
+- A batch cut short by a host reset returns ``ceil(P/4)`` lines, where ``P``
+  is the number of its beats that reached the core, or one zero line when
+  none of its valid elements did.
+
+What the bench does not check
+-----------------------------
+
+- Port-register skew (R7) and hold at the macro inputs (R8) cannot be seen in
+  simulation. They are checked in timing after the clock tree.
+- Unknown values are not seen, because Verilator simulates two states. The
+  four-state simulation of the control outputs after reset is a separate
+  check.
+- Metastability and the pulse widths at the clock crossing are not
+  modelled. The reset sweeps place reset edges in every cycle of a crossing,
+  but with ideal synchronizers.
+- The spread spectrum of ``host_clk`` and the scan shift mode are not run.
+- The order in which the remote side executes elements of different packets
+  on one address is the transport model's own, so the bench checks only that
+  each result is the old value the model returned.
+- The rate figures hold for the transport round trip of 100 to 250 core
+  cycles. With 256 tags, a longer round trip stalls any design at the worst
+  mix.

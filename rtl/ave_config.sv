@@ -1,0 +1,127 @@
+// Configuration and status registers
+
+module ave_config
+  import ave_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         test_en,
+  input  logic         cmd_valid,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [11:0]  cmd,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [15:0]  cmd_tag,
+  output logic         cmd_ready,
+  output logic [3:0]   limit,
+  input  events_t      events,
+  output logic         status_valid,
+  output logic [15:0]  status_tag,
+  output logic [511:0] status_line,
+  input  logic         status_take
+);
+
+  localparam int COUNTERS = 10;
+  localparam int COMMAND_WORD = 8;
+  localparam int LIMIT_WORD = 10;
+
+  logic                      command_taken;
+  logic                      set_limit;
+  logic                      status_request;
+  logic                      clear;
+  logic [3:0]                limit_next;
+  logic [COUNTERS-1:0]       counter_event;
+  logic [COUNTERS-1:0][31:0] counter;
+  logic [COUNTERS-1:0][31:0] counter_next;
+  logic [COUNTERS-1:0][31:0] snapshot;
+  logic [3:0]                snapshot_limit;
+  logic                      snapshot_clk;
+
+  // decode the command
+  assign cmd_ready = ~(status_valid & cmd[1]);
+  assign command_taken = cmd_valid & cmd_ready;
+  assign set_limit = command_taken & cmd[0];
+  assign status_request = command_taken & cmd[1];
+  assign clear = command_taken & cmd[2];
+
+  // take 0 and 9 to 15 as 8
+  always_comb begin
+    limit_next = limit;
+    if (set_limit) begin
+      if (cmd[11:8] == 4'd0 || cmd[11:8] > 4'd8) begin
+        limit_next = 4'd8;
+      end else begin
+        limit_next = cmd[11:8];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      limit <= 4'd8;
+    end else begin
+      limit <= limit_next;
+    end
+  end
+
+  // count events, in status word order
+  assign counter_event[0] = events.batch_started;
+  assign counter_event[1] = events.batch_done;
+  assign counter_event[2] = events.packet_sent;
+  assign counter_event[3] = events.response_accepted;
+  assign counter_event[4] = events.response_dropped;
+  assign counter_event[5] = events.batch_host_reset;
+  assign counter_event[6] = events.batch_cut;
+  assign counter_event[7] = events.batch_empty;
+  assign counter_event[COMMAND_WORD] = command_taken;
+  assign counter_event[9] = events.builder_evicted;
+
+  // Increment from the register alone and select with the event, which keeps
+  // the late command strobe out of the carry chain.
+  always_comb begin
+    for (int w = 0; w < COUNTERS; w++) begin
+      counter_next[w] = counter_event[w] ? counter[w] + 32'd1 : counter[w];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      counter <= '0;
+    end else begin
+      counter <= counter_next;
+    end
+  end
+
+  // The snapshot takes the counts with this cycle's events and the command
+  // itself, so a status command sees every event that came before it.
+  ave_clock_gate u_snapshot_gate (
+    .clk       (clk),
+    .enable    (status_request),
+    .test_en   (test_en),
+    .gated_clk (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    snapshot <= counter_next;
+    snapshot_limit <= limit_next;
+    status_tag <= cmd_tag;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      status_valid <= 1'b0;
+    end else begin
+      status_valid <= status_request | (status_valid & ~status_take);
+    end
+  end
+
+  // assemble the status line
+  always_comb begin
+    status_line = '0;
+    for (int w = 0; w < COUNTERS; w++) begin
+      status_line[32*w +: 32] = snapshot[w];
+    end
+    status_line[32*LIMIT_WORD +: 4] = snapshot_limit;
+    status_line[32*LIMIT_WORD + 4 +: 4] = 4'(N_BUILDERS);
+  end
+
+endmodule

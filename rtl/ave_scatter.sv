@@ -1,0 +1,472 @@
+// Response scatter
+
+module ave_scatter
+  import ave_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic                        test_en,
+  input  logic [511:0]                s_rsp_data,
+  input  logic [TAG_W-1:0]            s_rsp_tag,
+  input  logic                        s_rsp_valid,
+  output logic                        s_rsp_ready,
+  output logic                        rsp_valid,
+  output logic [TAG_W-1:0]            rsp_tag,
+  input  logic [TAGS-1:0]             tag_outstanding,
+  // verilator lint_off UNUSEDSIGNAL
+  input  map_entry_t                  map_rdata,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic                        count_valid,
+  output logic [SLOT_W-1:0]           count_slot,
+  output logic [3:0]                  count_elements,
+  input  logic                        ret_rd_valid,
+  output logic [BANKS-1:0]            ret_wr_valid,
+  output logic [BANKS-1:0][ROW_W-1:0] ret_wr_row,
+  output logic [BANKS-1:0][63:0]      ret_wr_data,
+  input  logic [SLOT_W-1:0]           line_busy_slot,
+  input  logic [1:0]                  line_busy_line,
+  output logic                        line_busy,
+  output logic                        ev_response_accepted,
+  output logic                        ev_response_dropped
+);
+
+  localparam int ENTRIES = 5;
+  localparam int LANES = 8;
+  localparam int STAGES = 3;
+
+  typedef logic [LANES-1:0][INDEX_W-1:0] lane_index_t;
+
+  // one element map entry as the scatter keeps it
+  typedef struct packed {
+    logic [SLOT_W-1:0] slot;
+    logic [3:0]        count;
+    lane_index_t       index;
+  } packet_map_t;
+
+  // lanes below the packet's element count
+  function automatic logic [LANES-1:0] lane_mask(logic [3:0] count);
+    logic [LANES-1:0] mask;
+    for (int j = 0; j < LANES; j++) begin
+      mask[j] = count > 4'(j);
+    end
+    return mask;
+  endfunction
+
+  // lines that a set of lanes touches
+  function automatic logic [3:0] lane_lines(logic [LANES-1:0] lanes, lane_index_t index);
+    logic [3:0] lines;
+    for (int l = 0; l < 4; l++) begin
+      lines[l] = 1'b0;
+      for (int j = 0; j < LANES; j++) begin
+        lines[l] = lines[l] | (lanes[j] & (index[j][4:3] == 2'(l)));
+      end
+    end
+    return lines;
+  endfunction
+
+  // response link registers
+  logic                               took;
+  logic                               valid_sampled;
+  logic                               input_clk;
+  logic [TAG_W-1:0]                   input_tag;
+  logic                               fresh;
+  logic                               held;
+  logic [1:0]                         held_age;
+
+  // wait pipeline, stage 0 being the input register
+  logic [STAGES-1:0]                  stage_full;
+  logic [STAGES-1:0]                  stage_occupied;
+  logic [STAGES-1:0][1:0]             stage_age;
+  logic [STAGES-1:0]                  stage_move;
+  logic [STAGES-1:0]                  stage_full_next;
+  logic [STAGES-1:0]                  stage_map_load;
+  logic [STAGES-1:1]                  stage_data_load;
+  logic [STAGES-1:0][LANES-1:0][63:0] stage_data;
+  packet_map_t [STAGES-1:0]           stage_map;
+  packet_map_t [STAGES-1:0]           stage_map_source;
+  logic [STAGES-1:0][3:0]             stage_lines;
+  packet_map_t                        arriving_map;
+  logic                               map_due;
+  logic                               input_next;
+  logic                               ready_next;
+
+  // staging entries
+  logic [ENTRIES-1:0]                 entry_valid;
+  logic [ENTRIES-1:0][LANES-1:0]      entry_pending;
+  logic [ENTRIES-1:0][SLOT_W-1:0]     entry_slot;
+  lane_index_t [ENTRIES-1:0]          entry_index;
+  logic [ENTRIES-1:0][LANES-1:0][63:0] entry_data;
+  logic [ENTRIES-1:0][ENTRIES-1:0]    entry_older;
+  logic [ENTRIES-1:0]                 entry_target;
+  logic [ENTRIES-1:0]                 entry_alloc;
+  logic [ENTRIES-1:0][LANES-1:0]      entry_left;
+  logic [ENTRIES-1:0]                 entry_done;
+  logic [ENTRIES-1:0]                 entry_valid_next;
+  logic [ENTRIES-1:0]                 entry_valid_if_read;
+  logic [ENTRIES-1:0][3:0]            entry_lines;
+  logic                               all_valid;
+  packet_map_t                        entry_map_source;
+
+  // steering
+  logic [ENTRIES-1:0][BANKS-1:0][LANES-1:0] lane_request;
+  logic [ENTRIES-1:0][BANKS-1:0][LANES-1:0] lane_first;
+  logic [ENTRIES-1:0][BANKS-1:0]            entry_request;
+  logic [ENTRIES-1:0][BANKS-1:0]            entry_wins;
+  logic [ENTRIES-1:0][LANES-1:0]            lane_granted;
+  logic [BANKS-1:0]                         bank_request;
+  logic [SLOT_W-1:0]                        read_slot;
+  logic [ENTRIES-1:0]                       entry_read;
+
+  // capture the response link without logic in front of the flops
+  always_ff @(posedge clk) begin
+    valid_sampled <= s_rsp_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s_rsp_ready <= 1'b0;
+      took <= 1'b0;
+    end else begin
+      s_rsp_ready <= ready_next;
+      took <= s_rsp_ready;
+    end
+  end
+
+  // The input register holds a response that cannot move on, so it loads
+  // only at edges where ready was high.
+  ave_clock_gate u_input_gate (
+    .clk       (clk),
+    .enable    (s_rsp_ready),
+    .test_en   (test_en),
+    .gated_clk (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_tag <= s_rsp_tag;
+    stage_data[0] <= s_rsp_data;
+  end
+
+  assign rsp_valid = valid_sampled & took;
+  assign rsp_tag = input_tag & {TAG_W{rsp_valid}};
+
+  // accept or drop on the packet tag
+  assign fresh = rsp_valid & tag_outstanding[input_tag];
+  assign ev_response_accepted = fresh;
+  assign ev_response_dropped = rsp_valid & ~tag_outstanding[input_tag];
+
+  // Responses wait here for their map entry, which arrives three edges after
+  // the response, so that the entries hold only lanes ready to steer.
+  assign held = stage_full[0];
+  assign stage_occupied[0] = fresh | held;
+  assign stage_age[0] = held_age & {2{held}};
+  assign stage_occupied[STAGES-1:1] = stage_full[STAGES-1:1];
+  assign all_valid = &entry_valid;
+
+  always_comb begin
+    stage_move[STAGES-1] = stage_occupied[STAGES-1] & ~all_valid;
+    for (int s = STAGES - 2; s >= 0; s--) begin
+      stage_move[s] = stage_occupied[s] & (~stage_occupied[s+1] | stage_move[s+1]);
+    end
+  end
+
+  // map arrival
+  assign arriving_map.slot = map_rdata.slot;
+  assign arriving_map.count = map_rdata.count;
+  assign arriving_map.index = map_rdata.index;
+
+  always_comb begin
+    map_due = 1'b0;
+    for (int s = 0; s < STAGES; s++) begin
+      map_due = map_due | (stage_occupied[s] & (stage_age[s] == 2'd2));
+    end
+  end
+
+  always_comb begin
+    stage_full_next[0] = stage_occupied[0] & ~stage_move[0];
+    stage_map_load[0] = stage_full_next[0] & (stage_age[0] == 2'd2);
+    stage_map_source[0] = arriving_map;
+    for (int s = 1; s < STAGES; s++) begin
+      stage_full_next[s] = stage_move[s-1] | (stage_occupied[s] & ~stage_move[s]);
+      stage_map_load[s] = stage_move[s-1] ? stage_age[s-1][1] : (stage_full_next[s] & (stage_age[s] == 2'd2));
+      stage_map_source[s] = (stage_move[s-1] && stage_age[s-1] == 2'd3) ? stage_map[s-1] : arriving_map;
+      stage_data_load[s] = stage_full[s-1] & stage_move[s-1];
+    end
+    stage_data_load[1] = (rsp_valid | held) & (~stage_occupied[1] | stage_move[1]);
+  end
+
+  // pipeline state
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_full <= '0;
+    end else begin
+      stage_full <= stage_full_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fresh) begin
+      held_age <= 2'd1;
+    end else if (held_age != 2'd3) begin
+      held_age <= held_age + 2'd1;
+    end
+  end
+
+  for (genvar s = 1; s < STAGES; s++) begin : g_stage
+    logic data_clk;
+
+    always_ff @(posedge clk) begin
+      if (stage_move[s-1]) begin
+        stage_age[s] <= (stage_age[s-1] == 2'd3) ? 2'd3 : stage_age[s-1] + 2'd1;
+      end else if (stage_age[s] != 2'd3) begin
+        stage_age[s] <= stage_age[s] + 2'd1;
+      end
+    end
+
+    ave_clock_gate u_data_gate (
+      .clk       (clk),
+      .enable    (stage_data_load[s]),
+      .test_en   (test_en),
+      .gated_clk (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      stage_data[s] <= stage_data[s-1];
+    end
+  end
+
+  for (genvar s = 0; s < STAGES; s++) begin : g_stage_map
+    logic        map_clk;
+    packet_map_t map;
+
+    ave_clock_gate u_map_gate (
+      .clk       (clk),
+      .enable    (stage_map_load[s]),
+      .test_en   (test_en),
+      .gated_clk (map_clk)
+    );
+
+    always_ff @(posedge map_clk) begin
+      map <= stage_map_source[s];
+    end
+
+    assign stage_map[s] = map;
+  end
+
+  // count update one cycle after the map entry arrives
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_valid <= 1'b0;
+    end else begin
+      count_valid <= map_due;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_slot <= '0;
+      count_elements <= '0;
+    end else if (map_due) begin
+      count_slot <= arriving_map.slot;
+      count_elements <= arriving_map.count;
+    end
+  end
+
+  // lowest free entry
+  always_comb begin
+    entry_target = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (!entry_valid[e]) begin
+        entry_target = '0;
+        entry_target[e] = 1'b1;
+      end
+    end
+  end
+
+  assign entry_alloc = entry_target & {ENTRIES{stage_move[STAGES-1]}};
+  assign entry_map_source = (stage_age[STAGES-1] == 2'd3) ? stage_map[STAGES-1] : arriving_map;
+
+  // entry storage
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic                   entry_clk;
+    logic [LANES-1:0][63:0] data;
+    logic [SLOT_W-1:0]      slot;
+    lane_index_t            index;
+
+    ave_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (entry_alloc[e]),
+      .test_en   (test_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= stage_data[STAGES-1];
+      slot <= entry_map_source.slot;
+      index <= entry_map_source.index;
+    end
+
+    assign entry_data[e] = data;
+    assign entry_slot[e] = slot;
+    assign entry_index[e] = index;
+  end
+
+  // age order, each new entry younger than all others
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (entry_alloc[e]) begin
+        for (int f = 0; f < ENTRIES; f++) begin
+          if (f != e) begin
+            entry_older[f][e] <= 1'b1;
+            entry_older[e][f] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // requests per bank
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        for (int j = 0; j < LANES; j++) begin
+          lane_request[e][b][j] = entry_pending[e][j] & (entry_index[e][j][2:0] == 3'(b));
+        end
+      end
+    end
+  end
+
+  // lowest lane of each entry per bank
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        logic seen;
+        seen = 1'b0;
+        for (int j = 0; j < LANES; j++) begin
+          lane_first[e][b][j] = lane_request[e][b][j] & ~seen;
+          seen = seen | lane_request[e][b][j];
+        end
+        entry_request[e][b] = seen;
+      end
+    end
+  end
+
+  // Lanes of the batch that the result unit is reading go first, so its next
+  // line is not held behind other batches. The slot is taken a cycle late to
+  // keep the result unit's slot pick off the steering path.
+  always_ff @(posedge clk) begin
+    read_slot <= line_busy_slot;
+  end
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_read[e] = entry_slot[e] == read_slot;
+    end
+  end
+
+  // oldest entry per bank
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        logic blocked;
+        blocked = 1'b0;
+        for (int f = 0; f < ENTRIES; f++) begin
+          if (f != e) begin
+            blocked = blocked | (entry_request[f][b] & ((entry_read[f] & ~entry_read[e]) | ((entry_read[f] == entry_read[e]) & entry_older[f][e])));
+          end
+        end
+        entry_wins[e][b] = entry_request[e][b] & ~blocked;
+      end
+    end
+  end
+
+  // crossbar to the bank input registers
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_request[b] = 1'b0;
+      ret_wr_row[b] = '0;
+      ret_wr_data[b] = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        bank_request[b] = bank_request[b] | entry_request[e][b];
+        ret_wr_row[b][ROW_W-1:2] = ret_wr_row[b][ROW_W-1:2] | (entry_slot[e] & {SLOT_W{entry_wins[e][b]}});
+        for (int j = 0; j < LANES; j++) begin
+          ret_wr_row[b][1:0] = ret_wr_row[b][1:0] | (entry_index[e][j][4:3] & {2{entry_wins[e][b] & lane_first[e][b][j]}});
+          ret_wr_data[b] = ret_wr_data[b] | (entry_data[e][j] & {64{entry_wins[e][b] & lane_first[e][b][j]}});
+        end
+      end
+    end
+  end
+
+  // line reads take every bank, so all writes wait for them
+  assign ret_wr_valid = bank_request & {BANKS{~ret_rd_valid}};
+
+  // lanes granted this cycle
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int j = 0; j < LANES; j++) begin
+        lane_granted[e][j] = 1'b0;
+        for (int b = 0; b < BANKS; b++) begin
+          lane_granted[e][j] = lane_granted[e][j] | (entry_wins[e][b] & lane_first[e][b][j]);
+        end
+      end
+    end
+  end
+
+  // Entry state next is formed for both values of ret_rd_valid and selected
+  // last, since that input arrives late from the result unit.
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_left[e] = entry_pending[e] & ~lane_granted[e];
+      entry_done[e] = entry_left[e] == '0;
+      entry_valid_if_read[e] = entry_valid[e] | entry_alloc[e];
+      entry_valid_next[e] = (entry_valid[e] & ~entry_done[e]) | entry_alloc[e];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid <= '0;
+    end else if (ret_rd_valid) begin
+      entry_valid <= entry_valid_if_read;
+    end else begin
+      entry_valid <= entry_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (rst) begin
+        entry_pending[e] <= '0;
+      end else if (entry_alloc[e]) begin
+        entry_pending[e] <= lane_mask(entry_map_source.count);
+      end else if (!ret_rd_valid) begin
+        entry_pending[e] <= entry_left[e];
+      end
+    end
+  end
+
+  // Ready is kept only while the input register is sure to move on at the
+  // next edge, counting a capture whenever ready is high.
+  assign input_next = stage_full_next[0] | s_rsp_ready;
+  assign ready_next = ~(input_next & (&stage_full_next[STAGES-1:1]) & (ret_rd_valid ? (&entry_valid_if_read) : (&entry_valid_next)));
+
+  // staged lanes of the line that the result unit asks for
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_lines[e] = lane_lines(entry_pending[e], entry_index[e]);
+    end
+    for (int s = 0; s < STAGES; s++) begin
+      stage_lines[s] = lane_lines(lane_mask(stage_map[s].count) & {LANES{stage_full[s] & (stage_age[s] == 2'd3)}}, stage_map[s].index);
+    end
+  end
+
+  always_comb begin
+    line_busy = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      line_busy = line_busy | ((entry_slot[e] == line_busy_slot) & entry_lines[e][line_busy_line]);
+    end
+    for (int s = 0; s < STAGES; s++) begin
+      line_busy = line_busy | ((stage_map[s].slot == line_busy_slot) & stage_lines[s][line_busy_line]);
+    end
+  end
+
+endmodule

@@ -1,0 +1,522 @@
+// Batch sorter and packet builders
+
+module ave_sorter
+  import ave_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic                        test_en,
+  input  logic                        host_reset,
+
+  // request beats
+  input  logic                        beat_valid,
+  input  beat_t                       beat,
+  output logic                        beat_ready,
+  input  logic [3:0]                  limit,
+
+  // configuration commands
+  output logic                        cmd_valid,
+  output logic [11:0]                 cmd,
+  output logic [15:0]                 cmd_tag,
+  input  logic                        cmd_ready,
+
+  // batch table
+  input  logic                        slot_available,
+  input  logic [SLOT_W-1:0]           slot_free,
+  output logic                        slot_alloc,
+  output logic [15:0]                 alloc_tag,
+  output logic                        update_valid,
+  output logic [SLOT_W-1:0]           update_slot,
+  output logic [3:0]                  update_beat,
+  output logic [1:0]                  update_valid_bits,
+  output logic                        close_valid,
+  output logic [SLOT_W-1:0]           close_slot,
+  output logic [1:0]                  close_kind,
+  output logic [4:0]                  close_beats,
+  output logic [5:0]                  close_size,
+
+  // request bank writes
+  output logic [BANKS-1:0]            bank_wr_valid,
+  output logic [BANKS-1:0][ROW_W-1:0] bank_wr_row,
+  output element_word_t [BANKS-1:0]   bank_wr_data,
+
+  // descriptors
+  output logic                        desc_valid,
+  output descriptor_t                 desc,
+  input  logic                        desc_ready,
+
+  // status events
+  output logic                        ev_batch_started,
+  output logic                        ev_batch_host_reset,
+  output logic                        ev_batch_cut,
+  output logic                        ev_batch_empty,
+  output logic                        ev_builder_evicted
+);
+
+  // One builder more than N_BUILDERS is kept, so an element can always open
+  // a builder that did not close in the same cycle. At most N_BUILDERS are
+  // open at any time.
+  localparam int BUILDERS = N_BUILDERS + 1;
+  localparam int SNAPSHOTS = 4;
+
+  typedef logic [BUILDERS-1:0] builder_mask_t;
+
+  // lowest and highest set bit, one-hot
+  function automatic builder_mask_t lowest_bit(input builder_mask_t bits);
+    logic seen;
+    seen = 1'b0;
+    for (int k = 0; k < BUILDERS; k++) begin
+      lowest_bit[k] = bits[k] & ~seen;
+      seen = seen | bits[k];
+    end
+  endfunction
+
+  function automatic builder_mask_t highest_bit(input builder_mask_t bits);
+    logic seen;
+    seen = 1'b0;
+    for (int k = BUILDERS - 1; k >= 0; k--) begin
+      highest_bit[k] = bits[k] & ~seen;
+      seen = seen | bits[k];
+    end
+  endfunction
+
+  function automatic element_word_t element_word(input logic [1:0] opcode, input logic [47:0] offset, input logic [63:0] operand);
+    element_word = '0;
+    element_word.opcode = opcode;
+    element_word.offset = offset;
+    element_word.operand = operand;
+  endfunction
+
+  // input register
+  beat_t beat_q;
+  logic  beat_q_valid;
+  logic  first_done;
+  logic  beat_done;
+
+  // batch state
+  logic              batch_open;
+  logic [SLOT_W-1:0] batch_slot;
+  logic [3:0]        beat_count;
+  logic [5:0]        batch_size;
+  logic              host_hold;
+  logic              host_active;
+  logic              host_close;
+
+  // builders
+  builder_mask_t                            open;
+  logic [BUILDERS-1:0][15:0]                builder_dest;
+  logic [BUILDERS-1:0][3:0]                 builder_count;
+  logic [BUILDERS-1:0][7:0][INDEX_W-1:0]    builder_index;
+  logic [3:0]                               open_count;
+
+  // snapshot queue
+  logic                                     push_q;
+  builder_mask_t                            push_first_q;
+  builder_mask_t                            push_second_q;
+  builder_mask_t                            push_last_q;
+  logic [SLOT_W-1:0]                        push_slot_q;
+  logic [1:0]                               snap_wr;
+  logic [1:0]                               snap_rd;
+  logic [2:0]                               snap_count;
+  logic                                     snap_full;
+  builder_mask_t                            head_done;
+  logic [SNAPSHOTS-1:0]                     snap_write;
+  logic [BUILDERS-1:0][15:0]                snap_dest [SNAPSHOTS];
+  logic [BUILDERS-1:0][3:0]                 snap_count_field [SNAPSHOTS];
+  logic [BUILDERS-1:0][7:0][INDEX_W-1:0]    snap_index [SNAPSHOTS];
+  builder_mask_t                            snap_first [SNAPSHOTS];
+  builder_mask_t                            snap_second [SNAPSHOTS];
+  builder_mask_t                            snap_last [SNAPSHOTS];
+  logic [SLOT_W-1:0]                        snap_slot [SNAPSHOTS];
+
+  // element steps
+  element_t           element0;
+  element_t           element1;
+  logic [INDEX_W-1:0] index0;
+  logic [INDEX_W-1:0] index1;
+  logic               batch_beat;
+  logic               need_slot;
+  logic               go;
+  logic [SLOT_W-1:0]  current_slot;
+  builder_mask_t      hit0;
+  builder_mask_t      hit1;
+  builder_mask_t      limit_minus_one;
+  builder_mask_t      limit_minus_two;
+  builder_mask_t      free_low;
+  builder_mask_t      free_high;
+  builder_mask_t      oldest;
+  logic               limit_one;
+  logic               limit_two;
+  logic               count_full;
+  logic               count_almost_full;
+  logic               any_hit0;
+  logic               any_hit1;
+  logic               act0;
+  logic               act1;
+  logic               evict0;
+  logic               evict1;
+  logic               evict;
+  logic               do0;
+  logic               do1;
+  logic               opens0;
+  logic               opens1;
+  logic               close0;
+  logic               close1;
+  logic               same_dest;
+  logic               join1;
+  logic               full1;
+  logic               stall1;
+  logic               consume;
+  logic               batch_end;
+  builder_mask_t      target0;
+  builder_mask_t      target1;
+  builder_mask_t      take0;
+  builder_mask_t      take1;
+  builder_mask_t      fresh;
+  builder_mask_t      close_first;
+  builder_mask_t      close_second;
+  builder_mask_t      close_last;
+  builder_mask_t      open_mid;
+  logic               push;
+  logic [3:0]         builder_base [BUILDERS];
+
+  assign element0 = beat_q.element[0];
+  assign element1 = beat_q.element[1];
+  assign index0 = {beat_count, 1'b0};
+  assign index1 = {beat_count, 1'b1};
+
+  // configuration beats
+  assign cmd_valid = beat_q_valid & beat_q.kind;
+  assign cmd = beat_q.element[0].operand[11:0];
+  assign cmd_tag = beat_q.batch_tag;
+
+  // batch beat gating
+  assign batch_beat = beat_q_valid & ~beat_q.kind;
+  assign need_slot = beat_q.first & ~batch_open;
+  assign go = batch_beat & ~snap_full & (~need_slot | slot_available);
+  assign current_slot = batch_open ? batch_slot : slot_free;
+
+  // match both destinations against the open builders
+  always_comb begin
+    for (int k = 0; k < BUILDERS; k++) begin
+      hit0[k] = open[k] & (builder_dest[k] == element0.dest);
+      hit1[k] = open[k] & (builder_dest[k] == element1.dest);
+      limit_minus_one[k] = builder_count[k] == limit - 4'd1;
+      limit_minus_two[k] = builder_count[k] == limit - 4'd2;
+    end
+  end
+
+  assign limit_one = limit == 4'd1;
+  assign limit_two = limit == 4'd2;
+  assign count_full = open_count == 4'(N_BUILDERS);
+  assign count_almost_full = open_count == 4'(N_BUILDERS - 1);
+  assign free_low = lowest_bit(~open);
+  assign free_high = highest_bit(~open);
+  assign any_hit0 = |hit0;
+  assign any_hit1 = |hit1;
+
+  // find the oldest open builder by its first element index
+  always_comb begin
+    for (int k = 0; k < BUILDERS; k++) begin
+      logic younger;
+      younger = 1'b0;
+      for (int j = 0; j < BUILDERS; j++) begin
+        if (j != k) younger = younger | (open[j] & (builder_index[j][0] < builder_index[k][0]));
+      end
+      oldest[k] = open[k] & ~younger;
+    end
+  end
+
+  // step element 0
+  assign act0 = go & element0.valid & ~first_done;
+  assign evict0 = act0 & ~any_hit0 & count_full;
+  assign do0 = act0 & ~evict0;
+  assign opens0 = do0 & ~any_hit0;
+  assign target0 = any_hit0 ? hit0 : free_low;
+  assign close0 = do0 & (any_hit0 ? |(hit0 & limit_minus_one) : limit_one);
+
+  // step element 1, after element 0
+  // An element that finds no free builder evicts only when it is the first
+  // element stepped in its cycle, so the eviction never meets another update.
+  // Element 1 then waits one cycle with element 0 marked done.
+  assign same_dest = do0 & (element1.dest == element0.dest);
+  assign join1 = same_dest ? ~close0 : any_hit1;
+  assign act1 = go & element1.valid & ~evict0;
+
+  always_comb begin
+    if (opens0 & ~close0) full1 = count_almost_full;
+    else if (close0 & ~opens0) full1 = 1'b0;
+    else full1 = count_full;
+  end
+
+  assign stall1 = act1 & ~join1 & full1;
+  assign evict1 = stall1 & ~act0;
+  assign do1 = act1 & ~stall1;
+  assign opens1 = do1 & ~join1;
+
+  always_comb begin
+    if (!join1) target1 = free_high;
+    else if (same_dest) target1 = target0;
+    else target1 = hit1;
+  end
+
+  always_comb begin
+    if (!join1) close1 = do1 & limit_one;
+    else if (!same_dest) close1 = do1 & |(hit1 & limit_minus_one);
+    else if (any_hit0) close1 = do1 & |(hit0 & limit_minus_two);
+    else close1 = do1 & limit_two;
+  end
+
+  // beat outcome
+  // After a host reset no beat is taken until the open batch is closed, so
+  // the first beat of a new packet cannot join it.
+  assign evict = evict0 | evict1;
+  assign consume = go & ~evict0 & ~stall1;
+  assign beat_done = beat_q.kind ? cmd_ready : consume;
+  assign host_active = host_reset | host_hold;
+  assign host_close = host_active & ~beat_q_valid & batch_open & ~snap_full;
+  assign batch_end = (consume & beat_q.last) | host_close;
+  assign beat_ready = ~host_active & (~beat_q_valid | beat_done);
+
+  // builder updates and closes
+  always_comb begin
+    for (int k = 0; k < BUILDERS; k++) begin
+      take0[k] = do0 & target0[k];
+      take1[k] = do1 & target1[k];
+      fresh[k] = (take0[k] & ~any_hit0) | (take1[k] & ~join1);
+      builder_base[k] = fresh[k] ? 4'd0 : builder_count[k];
+      close_first[k] = (close0 & target0[k]) | (evict & oldest[k]);
+      open_mid[k] = (open[k] | take0[k] | take1[k]) & ~close_first[k] & ~(close1 & target1[k]);
+      close_second[k] = close1 & target1[k];
+      close_last[k] = batch_end & open_mid[k];
+    end
+  end
+
+  assign push = |close_first | |close_second | |close_last;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < BUILDERS; k++) begin
+      if (take0[k] & ~any_hit0) builder_dest[k] <= element0.dest;
+      else if (take1[k] & ~join1) builder_dest[k] <= element1.dest;
+      if (take0[k] | take1[k]) builder_count[k] <= builder_base[k] + 4'(take0[k]) + 4'(take1[k]);
+      for (int n = 0; n < 8; n++) begin
+        if (take0[k] & (builder_base[k] == 4'(n))) builder_index[k][n] <= index0;
+        else if (take1[k] & (builder_base[k] + 4'(take0[k]) == 4'(n))) builder_index[k][n] <= index1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open <= '0;
+      open_count <= '0;
+    end else begin
+      open <= batch_end ? '0 : open_mid;
+      if (batch_end) open_count <= '0;
+      else open_count <= open_count + 4'(opens0) + 4'(opens1) - 4'(close0) - 4'(close1) - 4'(evict);
+    end
+  end
+
+  // input register
+  always_ff @(posedge clk) begin
+    if (beat_valid & beat_ready) beat_q <= beat;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_q_valid <= 1'b0;
+      first_done <= 1'b0;
+      host_hold <= 1'b0;
+    end else begin
+      if (beat_valid & beat_ready) beat_q_valid <= 1'b1;
+      else if (beat_done) beat_q_valid <= 1'b0;
+      if (consume) first_done <= 1'b0;
+      else if (do0) first_done <= 1'b1;
+      host_hold <= host_reset | (host_hold & (beat_q_valid | batch_open));
+    end
+  end
+
+  // batch state
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      batch_open <= 1'b0;
+      beat_count <= '0;
+      batch_size <= '0;
+    end else begin
+      if (batch_end) batch_open <= 1'b0;
+      else if (slot_alloc) batch_open <= 1'b1;
+      if (batch_end) beat_count <= '0;
+      else if (consume) beat_count <= beat_count + 4'd1;
+      if (batch_end) batch_size <= '0;
+      else if (consume) batch_size <= batch_size + 6'(element0.valid) + 6'(element1.valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_alloc) batch_slot <= slot_free;
+  end
+
+  // batch table events
+  assign slot_alloc = go & need_slot;
+  assign alloc_tag = beat_q.batch_tag;
+  assign update_valid = consume;
+  assign update_slot = current_slot;
+  assign update_beat = beat_count;
+  assign update_valid_bits = {element1.valid, element0.valid};
+  assign close_valid = batch_end;
+  assign close_slot = current_slot;
+  assign close_beats = host_close ? {1'b0, beat_count} : {1'b0, beat_count} + 5'd1;
+  assign close_size = host_close ? batch_size : batch_size + 6'(element0.valid) + 6'(element1.valid);
+
+  always_comb begin
+    if (host_close) close_kind = KIND_HOST_RESET;
+    else if (beat_q.cut) close_kind = KIND_CUT;
+    else close_kind = KIND_RESULT;
+  end
+
+  assign ev_batch_started = slot_alloc;
+  assign ev_batch_host_reset = host_close;
+  assign ev_batch_cut = consume & beat_q.last & beat_q.cut;
+  assign ev_batch_empty = batch_end & (close_size == 6'd0);
+  assign ev_builder_evicted = evict;
+
+  // Element 0 of a beat always lands in an even bank and element 1 in the
+  // odd bank above it, so one data register serves each parity.
+  element_word_t     write_even;
+  element_word_t     write_odd;
+  logic [ROW_W-1:0]  write_row;
+
+  always_ff @(posedge clk) begin
+    write_even <= element_word(element0.opcode, element0.offset, element0.operand);
+    write_odd <= element_word(element1.opcode, element1.offset, element1.operand);
+    write_row <= {current_slot, beat_count[3:2]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_wr_valid <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b += 2) begin
+        bank_wr_valid[b] <= do0 & (beat_count[1:0] == 2'(b / 2));
+        bank_wr_valid[b + 1] <= do1 & (beat_count[1:0] == 2'(b / 2));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_wr_row[b] = write_row;
+      bank_wr_data[b] = b[0] ? write_odd : write_even;
+    end
+  end
+
+  // Closed builders keep their fields for one more cycle, so the snapshot is
+  // taken from the builder registers one edge after the close.
+  always_ff @(posedge clk) begin
+    push_first_q <= close_first;
+    push_second_q <= close_second;
+    push_last_q <= close_last;
+    push_slot_q <= current_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) push_q <= 1'b0;
+    else push_q <= push;
+  end
+
+  // snapshot entries
+  for (genvar e = 0; e < SNAPSHOTS; e++) begin : g_snapshot
+    logic                                  gated_clk;
+    logic [BUILDERS-1:0][15:0]             dest_q;
+    logic [BUILDERS-1:0][3:0]              count_q;
+    logic [BUILDERS-1:0][7:0][INDEX_W-1:0] index_q;
+    builder_mask_t                         first_q;
+    builder_mask_t                         second_q;
+    builder_mask_t                         last_q;
+    logic [SLOT_W-1:0]                     slot_q;
+
+    assign snap_write[e] = push_q & (snap_wr == 2'(e));
+
+    ave_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (snap_write[e]),
+      .test_en   (test_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      dest_q <= builder_dest;
+      count_q <= builder_count;
+      index_q <= builder_index;
+      first_q <= push_first_q;
+      second_q <= push_second_q;
+      last_q <= push_last_q;
+      slot_q <= push_slot_q;
+    end
+
+    assign snap_dest[e] = dest_q;
+    assign snap_count_field[e] = count_q;
+    assign snap_index[e] = index_q;
+    assign snap_first[e] = first_q;
+    assign snap_second[e] = second_q;
+    assign snap_last[e] = last_q;
+    assign snap_slot[e] = slot_q;
+  end
+
+  assign snap_full = snap_count + 3'(push_q) >= 3'(SNAPSHOTS);
+
+  // drain the head snapshot in close order: element 0, element 1, batch end
+  builder_mask_t left_first;
+  builder_mask_t left_second;
+  builder_mask_t left_last;
+  builder_mask_t left;
+  builder_mask_t pick;
+  logic          entry_last;
+  logic          desc_load;
+  descriptor_t   desc_next;
+
+  assign left_first = snap_first[snap_rd] & ~head_done;
+  assign left_second = snap_second[snap_rd] & ~head_done;
+  assign left_last = snap_last[snap_rd] & ~head_done;
+
+  always_comb begin
+    if (|left_first) left = left_first;
+    else if (|left_second) left = left_second;
+    else left = left_last;
+  end
+
+  assign pick = lowest_bit(left);
+  assign entry_last = ~|((left_first | left_second | left_last) & ~pick);
+  assign desc_load = (snap_count != 3'd0) & (~desc_valid | desc_ready);
+
+  always_comb begin
+    desc_next = '0;
+    desc_next.slot = snap_slot[snap_rd];
+    for (int k = 0; k < BUILDERS; k++) begin
+      desc_next.dest = desc_next.dest | (snap_dest[snap_rd][k] & {16{pick[k]}});
+      desc_next.count = desc_next.count | (snap_count_field[snap_rd][k] & {4{pick[k]}});
+      desc_next.index = desc_next.index | (snap_index[snap_rd][k] & {(8 * INDEX_W){pick[k]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (desc_load) desc <= desc_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      desc_valid <= 1'b0;
+      snap_wr <= '0;
+      snap_rd <= '0;
+      snap_count <= '0;
+      head_done <= '0;
+    end else begin
+      if (~desc_valid | desc_ready) desc_valid <= snap_count != 3'd0;
+      if (push_q) snap_wr <= (snap_wr == 2'(SNAPSHOTS - 1)) ? 2'd0 : snap_wr + 2'd1;
+      if (desc_load & entry_last) snap_rd <= (snap_rd == 2'(SNAPSHOTS - 1)) ? 2'd0 : snap_rd + 2'd1;
+      snap_count <= snap_count + 3'(push_q) - 3'(desc_load & entry_last);
+      if (desc_load) head_done <= entry_last ? '0 : head_done | pick;
+    end
+  end
+
+endmodule
