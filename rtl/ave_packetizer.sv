@@ -54,12 +54,20 @@ module ave_packetizer
     logic [7:0]   count;
   } link_beat_t;
 
+  // lowest set bit, one-hot, as a tree of four-bit groups
+  function automatic logic [3:0] lowest4(input logic [3:0] bits);
+    lowest4 = {bits[3] & ~|bits[2:0], bits[2] & ~|bits[1:0], bits[1] & ~bits[0], bits[0]};
+  endfunction
+
   function automatic logic [15:0] lowest16(input logic [15:0] bits);
-    logic seen;
-    seen = 1'b0;
-    for (int i = 0; i < 16; i++) begin
-      lowest16[i] = bits[i] & ~seen;
-      seen = seen | bits[i];
+    logic [3:0] group_any;
+    logic [3:0] group_first;
+    for (int g = 0; g < 4; g++) begin
+      group_any[g] = |bits[4 * g +: 4];
+    end
+    group_first = lowest4(group_any);
+    for (int g = 0; g < 4; g++) begin
+      lowest16[4 * g +: 4] = lowest4(bits[4 * g +: 4]) & {4{group_first[g]}};
     end
   endfunction
 
@@ -258,7 +266,6 @@ module ave_packetizer
   assign ev_packet_sent = sent_total != 5'd0;
 
   // assembly ring
-
   // A packet takes ceil(count / 2) consecutive halves of the ring, so ring
   // word q holds packet element q - 2 * base and is always written from
   // crossbar lane q mod 8.
@@ -371,7 +378,6 @@ module ave_packetizer
 
   // gather schedule
 
-  logic [WORDS-1:0]   candidate;
   logic [WORDS-1:0]   older_zone;
   logic [3:0]         lane_pick [8];
   logic [7:0]         lane_any;
@@ -393,19 +399,18 @@ module ave_packetizer
   // words at or after the read pointer are older than those before it
   always_comb begin
     for (int q = 0; q < WORDS; q++) begin
-      candidate[q] = pending[q] & ~bank_wr_valid[word_bank[q]];
       older_zone[q] = 5'(q) >= {read_half[3:0], 1'b0};
     end
   end
 
-  // pick the oldest pending word of each lane whose bank is not written
+  // pick the oldest pending word of each lane
   always_comb begin
     for (int l = 0; l < 8; l++) begin
       logic [3:0] lane_candidate;
       logic [3:0] lane_older;
       logic       seen;
       for (int k = 0; k < 4; k++) begin
-        lane_candidate[k] = candidate[8 * k + l];
+        lane_candidate[k] = pending[8 * k + l];
         lane_older[k] = lane_candidate[k] & older_zone[8 * k + l];
       end
       if (|lane_older) lane_candidate = lane_older;
@@ -427,7 +432,9 @@ module ave_packetizer
     end
   end
 
-  // a bank serves the oldest lane that wants it
+  // A bank serves the oldest lane that wants it, unless the sorter writes
+  // it in this cycle. The write is checked last because it comes from the
+  // far end of the strip.
   always_comb begin
     for (int l = 0; l < 8; l++) begin
       logic beaten;
@@ -438,7 +445,7 @@ module ave_packetizer
               | ((lane_zone[k] == lane_zone[l]) & ({lane_quarter[k], 3'(k)} < {lane_quarter[l], 3'(l)}));
         if (k != l) beaten = beaten | (lane_any[k] & (lane_bank[k] == lane_bank[l]) & older);
       end
-      lane_grant[l] = lane_any[l] & ~beaten;
+      lane_grant[l] = lane_any[l] & ~beaten & ~bank_wr_valid[lane_bank[l]];
     end
   end
 

@@ -69,6 +69,7 @@ module ave_result
   // reads in flight
   logic [READ_STAGES-1:0]      read_valid;
   logic [READ_STAGES-1:0][1:0] read_line;
+  logic                        read_clean;
   logic                        landing;
   logic                        push_line;
   logic                        push_status;
@@ -148,17 +149,21 @@ module ave_result
   // be read before the line count is known, and a batch without it drops the
   // read at landing.
   assign issue_limit = info_wait ? 2'd1 : batch_last_line;
-  assign issue_open = active ? (issue_line <= {1'b0, issue_limit}) : take_valid;
+  assign issue_open = active & (issue_line <= {1'b0, issue_limit});
   assign line_busy_slot = active ? batch_slot : picked;
   assign line_busy_line = active ? issue_line[1:0] : 2'd0;
-  assign ret_rd_valid = issue_open & ~line_busy & ~skid_valid;
   assign ret_rd_row = {line_busy_slot, line_busy_line};
+
+  // Line 0 of a new batch is read without waiting for line_busy, which comes
+  // too late on that path, and a busy answer drops the read instead.
+  assign ret_rd_valid = take_valid ? ~skid_valid : (issue_open & ~line_busy & ~skid_valid);
+  assign read_clean = ret_rd_valid & ~line_busy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_valid <= '0;
     end else begin
-      read_valid <= {read_valid[READ_STAGES-2:0], ret_rd_valid};
+      read_valid <= {read_valid[READ_STAGES-2:0], read_clean};
     end
   end
 
@@ -186,7 +191,7 @@ module ave_result
 
   always_ff @(posedge clk) begin
     if (take_valid) begin
-      issue_line <= {2'd0, ret_rd_valid};
+      issue_line <= {2'd0, read_clean};
     end else if (rewind) begin
       issue_line <= {1'b0, land_line};
     end else if (ret_rd_valid) begin

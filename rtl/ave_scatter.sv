@@ -114,7 +114,6 @@ module ave_scatter
   logic [ENTRIES-1:0][BANKS-1:0]            entry_wins;
   logic [ENTRIES-1:0][LANES-1:0]            lane_granted;
   logic [BANKS-1:0]                         bank_request;
-  logic [SLOT_W-1:0]                        read_slot;
   logic [ENTRIES-1:0]                       entry_read;
 
   // capture the response link without logic in front of the flops
@@ -351,15 +350,11 @@ module ave_scatter
   end
 
   // Lanes of the batch that the result unit is reading go first, so its next
-  // line is not held behind other batches. The slot is taken a cycle late to
-  // keep the result unit's slot pick off the steering path.
+  // line is not held behind other batches. The match is registered to keep
+  // the result unit's slot pick and the compare off the steering path.
   always_ff @(posedge clk) begin
-    read_slot <= line_busy_slot;
-  end
-
-  always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      entry_read[e] = entry_slot[e] == read_slot;
+      entry_read[e] <= (entry_alloc[e] ? entry_map_source.slot : entry_slot[e]) == line_busy_slot;
     end
   end
 

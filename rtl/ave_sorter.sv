@@ -61,22 +61,39 @@ module ave_sorter
 
   typedef logic [BUILDERS-1:0] builder_mask_t;
 
-  // lowest and highest set bit, one-hot
-  function automatic builder_mask_t lowest_bit(input builder_mask_t bits);
-    logic seen;
-    seen = 1'b0;
-    for (int k = 0; k < BUILDERS; k++) begin
-      lowest_bit[k] = bits[k] & ~seen;
-      seen = seen | bits[k];
+  // lowest and highest set bit, one-hot, as a tree of four-bit groups
+  function automatic logic [3:0] lowest4(input logic [3:0] bits);
+    lowest4 = {bits[3] & ~|bits[2:0], bits[2] & ~|bits[1:0], bits[1] & ~bits[0], bits[0]};
+  endfunction
+
+  function automatic logic [15:0] lowest16(input logic [15:0] bits);
+    logic [3:0] group_any;
+    logic [3:0] group_first;
+    for (int g = 0; g < 4; g++) begin
+      group_any[g] = |bits[4 * g +: 4];
+    end
+    group_first = lowest4(group_any);
+    for (int g = 0; g < 4; g++) begin
+      lowest16[4 * g +: 4] = lowest4(bits[4 * g +: 4]) & {4{group_first[g]}};
     end
   endfunction
 
+  function automatic builder_mask_t lowest_bit(input builder_mask_t bits);
+    logic [15:0] wide;
+    wide = lowest16(16'(bits));
+    lowest_bit = wide[BUILDERS-1:0];
+  endfunction
+
   function automatic builder_mask_t highest_bit(input builder_mask_t bits);
-    logic seen;
-    seen = 1'b0;
-    for (int k = BUILDERS - 1; k >= 0; k--) begin
-      highest_bit[k] = bits[k] & ~seen;
-      seen = seen | bits[k];
+    logic [15:0] reversed;
+    logic [15:0] wide;
+    reversed = '0;
+    for (int k = 0; k < BUILDERS; k++) begin
+      reversed[15 - k] = bits[k];
+    end
+    wide = lowest16(reversed);
+    for (int k = 0; k < BUILDERS; k++) begin
+      highest_bit[k] = wide[15 - k];
     end
   endfunction
 
@@ -172,13 +189,11 @@ module ave_sorter
   builder_mask_t      target1;
   builder_mask_t      take0;
   builder_mask_t      take1;
-  builder_mask_t      fresh;
   builder_mask_t      close_first;
   builder_mask_t      close_second;
   builder_mask_t      close_last;
   builder_mask_t      open_mid;
   logic               push;
-  logic [3:0]         builder_base [BUILDERS];
 
   assign element0 = beat_q.element[0];
   assign element1 = beat_q.element[1];
@@ -196,11 +211,53 @@ module ave_sorter
   assign go = batch_beat & ~snap_full & (~need_slot | slot_available);
   assign current_slot = batch_open ? batch_slot : slot_free;
 
+  // The destinations of a beat are compared with the builders one cycle
+  // before the beat is stepped, against the builders of that cycle. A
+  // builder opened in between is matched against the element that opened it.
+  builder_mask_t match0_q;
+  builder_mask_t match1_q;
+  builder_mask_t opened0_q;
+  builder_mask_t opened1_q;
+  logic          same0_as0_q;
+  logic          same0_as1_q;
+  logic          same1_as0_q;
+  logic          same1_as1_q;
+  logic          same_pair_q;
+  logic          take_beat;
+
+  assign take_beat = beat_valid & beat_ready;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < BUILDERS; k++) begin
+      match0_q[k] <= take_beat ? builder_dest[k] == beat.element[0].dest : hit0[k];
+      match1_q[k] <= take_beat ? builder_dest[k] == beat.element[1].dest : hit1[k];
+    end
+    same0_as0_q <= take_beat ? beat.element[0].dest == element0.dest : 1'b1;
+    same0_as1_q <= take_beat ? beat.element[0].dest == element1.dest : same_pair_q;
+    same1_as0_q <= take_beat ? beat.element[1].dest == element0.dest : same_pair_q;
+    same1_as1_q <= take_beat ? beat.element[1].dest == element1.dest : 1'b1;
+    same_pair_q <= take_beat ? beat.element[0].dest == beat.element[1].dest : same_pair_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      opened0_q <= '0;
+      opened1_q <= '0;
+    end else begin
+      opened0_q <= take0 & {BUILDERS{~any_hit0}};
+      opened1_q <= take1 & {BUILDERS{~join1}};
+    end
+  end
+
   // match both destinations against the open builders
   always_comb begin
     for (int k = 0; k < BUILDERS; k++) begin
-      hit0[k] = open[k] & (builder_dest[k] == element0.dest);
-      hit1[k] = open[k] & (builder_dest[k] == element1.dest);
+      if (opened0_q[k]) hit0[k] = open[k] & same0_as0_q;
+      else if (opened1_q[k]) hit0[k] = open[k] & same0_as1_q;
+      else hit0[k] = open[k] & match0_q[k];
+      if (opened0_q[k]) hit1[k] = open[k] & same1_as0_q;
+      else if (opened1_q[k]) hit1[k] = open[k] & same1_as1_q;
+      else hit1[k] = open[k] & match1_q[k];
       limit_minus_one[k] = builder_count[k] == limit - 4'd1;
       limit_minus_two[k] = builder_count[k] == limit - 4'd2;
     end
@@ -239,7 +296,7 @@ module ave_sorter
   // An element that finds no free builder evicts only when it is the first
   // element stepped in its cycle, so the eviction never meets another update.
   // Element 1 then waits one cycle with element 0 marked done.
-  assign same_dest = do0 & (element1.dest == element0.dest);
+  assign same_dest = do0 & same_pair_q;
   assign join1 = same_dest ? ~close0 : any_hit1;
   assign act1 = go & element1.valid & ~evict0;
 
@@ -283,8 +340,6 @@ module ave_sorter
     for (int k = 0; k < BUILDERS; k++) begin
       take0[k] = do0 & target0[k];
       take1[k] = do1 & target1[k];
-      fresh[k] = (take0[k] & ~any_hit0) | (take1[k] & ~join1);
-      builder_base[k] = fresh[k] ? 4'd0 : builder_count[k];
       close_first[k] = (close0 & target0[k]) | (evict & oldest[k]);
       open_mid[k] = (open[k] | take0[k] | take1[k]) & ~close_first[k] & ~(close1 & target1[k]);
       close_second[k] = close1 & target1[k];
@@ -294,14 +349,38 @@ module ave_sorter
 
   assign push = |close_first | |close_second | |close_last;
 
+  // The count and the element positions are decoded from the registered
+  // count, so the late element steps only select among them.
+  logic [3:0] count_next [BUILDERS];
+  logic [7:0] write0 [BUILDERS];
+  logic [7:0] write1 [BUILDERS];
+
+  always_comb begin
+    for (int k = 0; k < BUILDERS; k++) begin
+      if (take0[k] & take1[k]) count_next[k] = any_hit0 ? builder_count[k] + 4'd2 : 4'd2;
+      else if (take0[k]) count_next[k] = any_hit0 ? builder_count[k] + 4'd1 : 4'd1;
+      else count_next[k] = join1 ? builder_count[k] + 4'd1 : 4'd1;
+      for (int n = 0; n < 8; n++) begin
+        logic at_count;
+        logic after_count;
+        at_count = builder_count[k] == 4'(n);
+        after_count = builder_count[k] + 4'd1 == 4'(n);
+        write0[k][n] = take0[k] & (any_hit0 ? at_count : n == 0);
+        if (!join1) write1[k][n] = take1[k] & (n == 0);
+        else if (take0[k]) write1[k][n] = take1[k] & (any_hit0 ? after_count : n == 1);
+        else write1[k][n] = take1[k] & at_count;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < BUILDERS; k++) begin
       if (take0[k] & ~any_hit0) builder_dest[k] <= element0.dest;
       else if (take1[k] & ~join1) builder_dest[k] <= element1.dest;
-      if (take0[k] | take1[k]) builder_count[k] <= builder_base[k] + 4'(take0[k]) + 4'(take1[k]);
+      if (take0[k] | take1[k]) builder_count[k] <= count_next[k];
       for (int n = 0; n < 8; n++) begin
-        if (take0[k] & (builder_base[k] == 4'(n))) builder_index[k][n] <= index0;
-        else if (take1[k] & (builder_base[k] + 4'(take0[k]) == 4'(n))) builder_index[k][n] <= index1;
+        if (write0[k][n]) builder_index[k][n] <= index0;
+        else if (write1[k][n]) builder_index[k][n] <= index1;
       end
     end
   end
@@ -466,38 +545,44 @@ module ave_sorter
   assign snap_full = snap_count + 3'(push_q) >= 3'(SNAPSHOTS);
 
   // drain the head snapshot in close order: element 0, element 1, batch end
-  builder_mask_t left_first;
-  builder_mask_t left_second;
-  builder_mask_t left_last;
-  builder_mask_t left;
-  builder_mask_t pick;
-  logic          entry_last;
-  logic          desc_load;
-  descriptor_t   desc_next;
+  builder_mask_t   entry_pick [SNAPSHOTS];
+  logic            entry_single [SNAPSHOTS];
+  descriptor_t     entry_desc [SNAPSHOTS];
+  builder_mask_t   pick;
+  logic            entry_last;
+  logic            desc_load;
+  descriptor_t     desc_next;
 
-  assign left_first = snap_first[snap_rd] & ~head_done;
-  assign left_second = snap_second[snap_rd] & ~head_done;
-  assign left_last = snap_last[snap_rd] & ~head_done;
-
+  // Every entry finds its next builder as if it were the head, so the read
+  // pointer only selects the finished descriptor.
   always_comb begin
-    if (|left_first) left = left_first;
-    else if (|left_second) left = left_second;
-    else left = left_last;
-  end
-
-  assign pick = lowest_bit(left);
-  assign entry_last = ~|((left_first | left_second | left_last) & ~pick);
-  assign desc_load = (snap_count != 3'd0) & (~desc_valid | desc_ready);
-
-  always_comb begin
-    desc_next = '0;
-    desc_next.slot = snap_slot[snap_rd];
-    for (int k = 0; k < BUILDERS; k++) begin
-      desc_next.dest = desc_next.dest | (snap_dest[snap_rd][k] & {16{pick[k]}});
-      desc_next.count = desc_next.count | (snap_count_field[snap_rd][k] & {4{pick[k]}});
-      desc_next.index = desc_next.index | (snap_index[snap_rd][k] & {(8 * INDEX_W){pick[k]}});
+    for (int e = 0; e < SNAPSHOTS; e++) begin
+      builder_mask_t left_first;
+      builder_mask_t left_second;
+      builder_mask_t left_last;
+      builder_mask_t left;
+      left_first = snap_first[e] & ~head_done;
+      left_second = snap_second[e] & ~head_done;
+      left_last = snap_last[e] & ~head_done;
+      if (|left_first) left = left_first;
+      else if (|left_second) left = left_second;
+      else left = left_last;
+      entry_pick[e] = lowest_bit(left);
+      entry_single[e] = ~|((left_first | left_second | left_last) & ~entry_pick[e]);
+      entry_desc[e] = '0;
+      entry_desc[e].slot = snap_slot[e];
+      for (int k = 0; k < BUILDERS; k++) begin
+        entry_desc[e].dest = entry_desc[e].dest | (snap_dest[e][k] & {16{entry_pick[e][k]}});
+        entry_desc[e].count = entry_desc[e].count | (snap_count_field[e][k] & {4{entry_pick[e][k]}});
+        entry_desc[e].index = entry_desc[e].index | (snap_index[e][k] & {(8 * INDEX_W){entry_pick[e][k]}});
+      end
     end
   end
+
+  assign pick = entry_pick[snap_rd];
+  assign entry_last = entry_single[snap_rd];
+  assign desc_next = entry_desc[snap_rd];
+  assign desc_load = (snap_count != 3'd0) & (~desc_valid | desc_ready);
 
   always_ff @(posedge clk) begin
     if (desc_load) desc <= desc_next;
