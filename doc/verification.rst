@@ -20,7 +20,7 @@ The bench is run by the sign-off command, which builds it with Verilator
 
 .. code-block:: sh
 
-   signoff run signoff/alderney_ave.toml --only design,bench
+   signoff run signoff/alderney_ave.toml --only lock,design,bench
 
 You can also build and run it by hand from the repository root. The SRAM
 wrappers need the kit's ``fakeram_256x128`` and ``fakeram_256x64`` models.
@@ -94,10 +94,13 @@ Models
        destination and offset (32-bit and 64-bit fetch-add, 32-bit
        compare-swap, opcode 3 as a read). Offsets are drawn from 16 values,
        so elements meet on one address. It returns one response per packet
-       after a round trip of 100 to 250 core cycles, random per packet, so
-       responses return out of order. When several are due it returns one
-       of the three oldest. Lanes at and above the packet count carry
-       random data.
+       after a round trip drawn per packet, so responses return out of
+       order. The round trip counts from the transfer of the beat that
+       starts the packet to the response being presented. It is 100 to 200
+       core cycles in the rate runs, the bound under which
+       :doc:`interface` promises the rate, and 100 to 250 elsewhere. When
+       several responses are due it returns one of the three oldest. Lanes
+       at and above the packet count carry random data.
    * - DMA
      - Takes result lines and status lines.
    * - Ready patterns
@@ -147,18 +150,20 @@ Checks
        unchanged until it is taken. Neither waits for ready (checked by
        the ready-after-valid pattern, which deadlocks otherwise).
      - Packet link, Result link
-   * - The lines of one batch leave back to back. After a line that is not
-       the last, the next line is valid in the next cycle.
+   * - No line of another batch and no status line comes between the lines
+       of one batch. Idle cycles between them are allowed.
      - Result link
    * - Status words 0 to 10 equal the bench's own count when the engine is
        quiet, and lie within bounds while traffic is in flight. Words 11 to
-       15 are zero.
+       15 are zero. The line has ``m_res_line`` 0 and ``m_res_last`` 1.
+       Status lines leave in command order.
      - Status line
    * - A status line leaves after the lines of every batch that was
        complete when its command was accepted
      - Ordering (status command)
-   * - ``s_req_tready``, ``s_rsp_ready``, ``m_pkt_valid`` and
-       ``m_res_valid`` are 0 while the logic behind them is in reset
+   * - ``s_req_tready`` is 0 from 5 host cycles after either reset pin
+       falls until the pins rise. ``s_rsp_ready``, ``m_pkt_valid`` and
+       ``m_res_valid`` are 0 from 5 core cycles after ``core_rst_n`` falls.
      - Resets
    * - Host reset alone: the open batch ends with kind 1 after its last
        element that reached the core, and everything else in flight
@@ -175,8 +180,8 @@ Checks
 Runs
 ----
 
-Each run is selected with ``+test=NAME`` and simulates 3 to 15 us. On the
-RTL every run takes about one second or less.
+Each run is selected with ``+test=NAME`` and simulates 2 to 13 us. On the
+RTL every run takes 1.3 s or less, and all eleven take about 9 s.
 
 .. list-table::
    :header-rows: 1
@@ -219,8 +224,12 @@ RTL every run takes about one second or less.
      - Random traffic under each ready pattern on both output links,
        request gaps up to 80%, response gaps of 30%, then the result link
        held for 600 cycles with a status command queued behind complete
-       batches, and released
-     - No beat lost or repeated, stable beats, status line order
+       batches, and released. Last, a round trip of 900 to 1000 cycles
+       holds 80 full batches, more than the 64 batch slots, and 80 short
+       batches then take over the slots as they free.
+     - No beat lost or repeated, stable beats, status line order. Lanes
+       past the last beat of a short batch stay zero in a slot that a full
+       batch used before.
      - R4, R6, S3
    * - ``reset_host``
      - ``host_rst_n`` alone at random times in random traffic, then swept
@@ -249,15 +258,21 @@ RTL every run takes about one second or less.
        60% holes, responses with tags that are not outstanding, and a batch
        of 8 elements to one destination sent at the limit whose last beat
        (with no valid element) comes after its response, once ended by a
-       last beat and once by a host reset
+       last beat and once by a host reset. Batches of 5, 8, 12, 13 and 16
+       beats carry only one to four valid elements.
      - Kind 2 and the discarded rest, one zero line, dropped responses
-       counted, late completion
+       counted, late completion, a line count that follows the beats and
+       not the elements
      - Batches, Response link, R5, S2
    * - ``config``
      - ``set_limit`` with every value 0 to 15, several commands in one
        packet, limits changed between batches in flight, status and clear,
-       batches with more destinations than builders, and the 40 grouping
-       cases of the reference model
+       a ladder of batches in which a long destination follows 0 to 12
+       single ones (so a full packet is built in every builder, from even
+       and from odd elements, with single-element batches in between that
+       move the closes through the flush queue), batches with more
+       destinations than builders, and the 40 grouping cases of the
+       reference model
      - Status words, limit in force per batch, early closes counted, the
        bench's builder rules agree with the reference model
      - Configuration packets, Status line, Grouping
@@ -267,32 +282,85 @@ RTL every run takes about one second or less.
      - Every check above
      - All of the above
 
-Interpretations
----------------
+Details of the rules
+--------------------
 
-Where :doc:`interface` leaves a choice, the bench takes the reading below.
+The bench reads the rules of :doc:`interface` as follows where a check
+needs a number or an order.
 
-- Lines of one batch that leave back to back are in consecutive core
-  cycles.
-- A port may go on working for a few cycles after its reset pin falls, while
-  the reset passes its synchronizers. The bench allows 4 cycles of the port's
-  own clock, and 8 host cycles for ``s_req_tready`` after ``core_rst_n``
-  falls.
-- A tag is outstanding from the transfer of the beat that starts its
-  packet. The bench sends a response with a tag that is not outstanding only
-  while no batch is in the engine, and holds the request stream and
-  ``m_pkt_ready`` until that response is taken.
-- Status word 3 counts only responses with an outstanding tag. Word 8
-  includes the command whose status line it is, and a clear in the same
-  command sets it to 0 afterwards. The bits of one command act in the order
-  ``set_limit``, ``status``, ``clear``. Word 7 also counts empty batches of
-  kind 1 and 2. The status line has ``m_res_line`` 0.
-- Status lines of several commands leave in command order.
-- A valid packet beat carries element words in half 0 at least, so
-  ``m_pkt_keep`` is never ``2'b00``.
+- In the 5 cycles after a reset pin falls, the bench avoids the transfers
+  that :doc:`interface` lets the engine lose. It presents no request beat
+  after ``host_rst_n`` falls, and holds ``m_pkt_ready`` and ``m_res_ready``
+  low after ``core_rst_n`` falls. A request beat taken while ``core_rst_n``
+  is low is expected to be lost, and one taken shortly before a host reset
+  may or may not reach the core.
+- A tag is outstanding from before the packet that carries it is
+  presented. The bench sends a response with a tag that is not outstanding
+  only while no batch is in the engine, and holds the request stream and
+  ``m_pkt_ready`` until that response is taken, so the tag cannot belong to
+  a packet that the engine has built but not yet sent.
+- Status word 2 counts a packet when the beat that starts it is
+  transferred. Word 3 counts only responses with an outstanding tag. Word 7
+  also counts empty batches of kind 1 and 2. Word 8 includes the command
+  whose status line it is. The bits of one command act in the order
+  ``set_limit``, ``status``, ``clear``, so a clear in the same command sets
+  word 8 to 0 after the line has taken it.
 - A batch cut short by a host reset returns ``ceil(P/4)`` lines, where ``P``
   is the number of its beats that reached the core, or one zero line when
-  none of its valid elements did.
+  none of its valid elements did. The bench accepts any ``P`` from the beat
+  of the last element sent up to the beats accepted.
+
+Mutants and coverage
+--------------------
+
+The sign-off mutant and coverage checks reuse the runs above, so keep them
+short:
+
+.. code-block:: sh
+
+   signoff run signoff/alderney_ave.toml --only lock,design,bench,mutants -j 8
+   signoff run signoff/alderney_ave.toml --only coverage -j 8
+
+Some stimulus exists only to reach logic that the other runs miss. The
+full and short batches at the end of ``backpressure`` use every batch
+slot and reuse slots with stale valid masks. The sparse batches of
+``malformed`` make the line count differ from the element count. The
+ladder of ``config`` fills every builder to the limit from both element
+sides.
+
+The mutants below survive every run. Each leaves the ports unchanged, or
+changes only timing that :doc:`interface` does not bound, so no short test
+can catch it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why no run catches it
+   * - ``u_batch_table``: the valid mask of beat 0 of a slot is not
+       cleared when the slot is allocated
+     - The first beat of every batch writes the beat 0 mask, in the
+       allocation cycle or, if the beat waits, before the batch can end.
+   * - ``u_request_banks``: one bank's enable is held high during reset
+     - The bank reads during reset into its output register, which only
+       a lane that was granted the bank takes, and no lane is granted
+       then.
+   * - ``u_packetizer``: every read grant also enables the banks that no
+       lane was granted
+     - Those banks read row 0 into output registers that no lane selects.
+   * - ``u_packetizer``: a half that continues a packet also waits for
+       the packet to be complete
+     - A packet starts only when all its halves are in, so a continuing
+       half always finds it complete.
+   * - ``u_packetizer``: one gather lane loses its age priority for the
+       request banks
+     - The banks are read in another order, so a packet can leave a few
+       cycles later. Its content and the packet order stay the same, and
+       the rate and latency figures stay within their bounds.
+
+Every line and branch of the RTL is reached by the runs, so no coverage
+exclusion is needed.
 
 What the bench does not check
 -----------------------------
@@ -309,6 +377,7 @@ What the bench does not check
 - The order in which the remote side executes elements of different packets
   on one address is the transport model's own, so the bench checks only that
   each result is the old value the model returned.
-- The rate figures hold for the transport round trip of 100 to 250 core
-  cycles. With 256 tags, a longer round trip stalls any design at the worst
-  mix.
+- The rate figures are measured with a round trip of at most 200 core
+  cycles. With 256 tags, the worst mix uses up the tags in about 265 core
+  cycles (``tag_lifetime`` in the reference model), so a longer round trip
+  stalls any design.

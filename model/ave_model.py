@@ -11,6 +11,10 @@ FETCH_ADD_32 = 0
 FETCH_ADD_64 = 1
 COMPARE_SWAP_32 = 2
 
+HOST_PERIOD_NS = 1.0
+CORE_PERIOD_NS = 0.909
+RATE_ROUND_TRIP = (100, 200)
+
 KIND_RESULT = 0
 KIND_HOST_RESET = 1
 KIND_CUT = 2
@@ -91,6 +95,13 @@ def effective_limit(value):
 
 def packet_bound(n_builders):
     return (n_builders - 1) + -(-(33 - n_builders) // 8)
+
+
+def tag_lifetime(n_builders=N_BUILDERS):
+    """Core cycles that the tags last at one full batch per 16 host cycles
+    with the worst destination mix. A longer round trip stalls the stream."""
+    batch_core_cycles = MAX_BEATS * HOST_PERIOD_NS / CORE_PERIOD_NS
+    return TAGS / packet_bound(n_builders) * batch_core_cycles
 
 
 # Builder rules
@@ -386,3 +397,30 @@ def result_lines(elements, beats, values):
                 data |= values[index] << (64 * i)
         lines.append(dict(line=k, last=int(k == count - 1), data=data))
     return lines
+
+
+def check_result_stream(lines):
+    """Check result-link transfers in order. None stands for a cycle without
+    a transfer. The lines of a batch come in order and nothing else comes
+    between them, though idle cycles may."""
+    open_tag = None
+    next_line = 0
+    for cycle, line in enumerate(lines):
+        if line is None:
+            continue
+        if line["kind"] == KIND_STATUS:
+            if open_tag is not None:
+                raise LinkError(f"cycle {cycle}: status line inside the lines of batch {open_tag:#x}")
+            if line["line"] != 0 or not line["last"]:
+                raise LinkError(f"cycle {cycle}: status line with line {line['line']} last {line['last']}")
+            continue
+        if open_tag is not None and line["tag"] != open_tag:
+            raise LinkError(f"cycle {cycle}: batch {line['tag']:#x} inside the lines of batch {open_tag:#x}")
+        if line["line"] != next_line:
+            raise LinkError(f"cycle {cycle}: batch {line['tag']:#x} line {line['line']}, expected {next_line}")
+        if line["last"]:
+            open_tag, next_line = None, 0
+        else:
+            open_tag, next_line = line["tag"], next_line + 1
+    if open_tag is not None:
+        raise LinkError(f"batch {open_tag:#x} has no last line")

@@ -10,8 +10,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from ave_model import (  # noqa: E402
     COMPARE_SWAP_32, FETCH_ADD_32, FETCH_ADD_64, KIND_CUT, KIND_HOST_RESET, KIND_STATUS,
-    Element, Engine, LinkError, Packet, encode_beat, execute, group_elements,
-    pack_link, packet_bound, parse_link, result_lines, same_grouping)
+    RATE_ROUND_TRIP, Element, Engine, LinkError, Packet, check_result_stream, encode_beat, execute,
+    group_elements, pack_link, packet_bound, parse_link, result_lines, same_grouping, tag_lifetime)
 import grouping_cases  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -110,6 +110,37 @@ def test_results_and_remote():
     check("compare-swap hits", memory[(4, 8)] & 0xFFFFFFFF == 0x12345678)
 
 
+def test_result_stream():
+    def line(tag, number, last, kind=0):
+        return dict(tag=tag, line=number, last=last, kind=kind)
+
+    status = line(0x50, 0, 1, KIND_STATUS)
+    good = [line(0x10, 0, 0), None, None, line(0x10, 1, 1), status, line(0x11, 0, 1)]
+    try:
+        check_result_stream(good)
+        check("idle cycles between lines of a batch are allowed", True)
+    except LinkError as error:
+        check("idle cycles between lines of a batch are allowed", False, str(error))
+
+    for name, lines in [
+            ("status line between lines of a batch is refused", [line(0x10, 0, 0), status, line(0x10, 1, 1)]),
+            ("other batch between lines of a batch is refused", [line(0x10, 0, 0), None, line(0x11, 0, 1),
+                                                                 line(0x10, 1, 1)]),
+            ("lines out of order are refused", [line(0x10, 1, 0), line(0x10, 0, 1)]),
+            ("batch without last line is refused", [line(0x10, 0, 0), None])]:
+        try:
+            check_result_stream(lines)
+            check(name, False)
+        except LinkError:
+            check(name, True)
+
+
+def test_rate_bound():
+    lifetime = tag_lifetime(15)
+    check("tags last about 265 core cycles at the worst mix", 264 < lifetime < 266, f"{lifetime:.1f}")
+    check("rate round trip fits the tag lifetime", RATE_ROUND_TRIP[1] < lifetime)
+
+
 def batch_beats(dests, tag, extra_beats=0):
     beats = []
     for b in range(0, len(dests), 2):
@@ -188,6 +219,8 @@ if __name__ == "__main__":
     test_grouping()
     test_link()
     test_results_and_remote()
+    test_result_stream()
+    test_rate_bound()
     test_engine()
     test_case_file(args.hex)
     if args.hex == parser.get_default("hex"):

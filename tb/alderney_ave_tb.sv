@@ -87,11 +87,9 @@ endpackage
 module alderney_ave_tb;
   import alderney_tb_pkg::*;
 
-  // Ports must go quiet within this many cycles of their own clock after a
-  // reset pin falls, and s_req_tready within GRACE_CROSS host cycles of a
-  // core reset, because the resets pass through synchronizers first.
-  localparam int GRACE_OWN = 4;
-  localparam int GRACE_CROSS = 8;
+  // Ports may go on working for this many cycles of their own clock after a
+  // reset pin falls, while the reset passes its synchronizers.
+  localparam int RESET_GRACE = 5;
   localparam real RESET_NS = 16.0;
   localparam int RECENT_HOST_CYCLES = 64;
   localparam int DEST_POOL = 48;
@@ -353,10 +351,12 @@ module alderney_ave_tb;
     int tags_out_peak = 0;
     int response_wait_peak = 0;
     int response_stalls = 0;
+    int batches_peak = 0;
 
     int packet_left = 0;
     int packet_size = 0;
     int packet_tag = 0;
+    longint packet_start_cycle = 0;
     logic [15:0] packet_dest = '0;
     logic [127:0] packet_word[8];
     int last_packet_batch = -1;
@@ -367,7 +367,6 @@ module alderney_ave_tb;
     bit stray_busy = 0;
 
     int result_open = -1;
-    bit expect_next_line = 0;
     bit reset_done = 0;
     bit host_reset_handled = 0;
 
@@ -689,11 +688,17 @@ module alderney_ave_tb;
       if (b_state[batch] == BATCH_LOST || b_state[batch] == BATCH_DROPPED)
         return;
       if (beat == 0) begin
+        int in_flight = 1;
         b_state[batch] = BATCH_ACCEPTING;
         b_limit[batch] = stream_limit;
         b_start_time[batch] = $realtime;
         stream_started++;
         stream_first_cycle.push_back(host_cycle);
+        for (int b = oldest_open; b < batch; b++)
+          if (busy_batch(b))
+            in_flight++;
+        if (in_flight > batches_peak)
+          batches_peak = in_flight;
       end
       if (b_state[batch] != BATCH_ACCEPTING)
         return;
@@ -812,9 +817,9 @@ module alderney_ave_tb;
       core_low_host_cycles = core_rst_n ? 0 : core_low_host_cycles + 1;
 
       // no transfer while the logic behind the port is in reset
-      if (reset_done && host_low_cycles > GRACE_OWN && s_req_tready !== 1'b0)
+      if (reset_done && host_low_cycles > RESET_GRACE && s_req_tready !== 1'b0)
         fail("s_req_tready not 0 during host reset");
-      if (reset_done && core_low_host_cycles > GRACE_CROSS && s_req_tready !== 1'b0)
+      if (reset_done && core_low_host_cycles > RESET_GRACE && s_req_tready !== 1'b0)
         fail("s_req_tready not 0 during core reset");
       if (reset_done && host_rst_n && $isunknown(s_req_tready))
         fail("s_req_tready unknown");
@@ -838,7 +843,7 @@ module alderney_ave_tb;
         host_reset_handled = 0;
 
       // present the next beat, with gaps where the run asks for them
-      if (host_rst_n == 1'b0 && host_low_cycles <= GRACE_OWN)
+      if (host_rst_n == 1'b0 && host_low_cycles <= RESET_GRACE)
         host_drive = 0;
       else if (!host_drive && !stray_wanted && !stray_busy && host_queue.size() != 0 && !chance(host_gap_percent)) begin
         host_beat = host_queue.pop_front();
@@ -950,11 +955,12 @@ module alderney_ave_tb;
       tag_index[packet_tag] = index;
       for (int j = 0; j < 8; j++)
         tag_value[packet_tag][j] = j < packet_size ? execute(packet_dest, packet_word[j]) : rand64();
-      tag_due[packet_tag] = core_cycle + urange(round_trip_low, round_trip_high);
+      // round trip counts from the beat that starts the packet
+      tag_due[packet_tag] = packet_start_cycle + urange(round_trip_low, round_trip_high);
       if (good && batch >= 0 && b_hold[batch])
         for (int j = 0; j < packet_size; j++)
           if (int'(index[j]) == b_hold_index[batch])
-            tag_due[packet_tag] = core_cycle + hold_round_trip;
+            tag_due[packet_tag] = packet_start_cycle + hold_round_trip;
       tag_responding[packet_tag] = 1;
     endfunction
 
@@ -990,6 +996,7 @@ module alderney_ave_tb;
           if (tags_out > tags_out_peak)
             tags_out_peak = tags_out;
           packet_tag = int'(tag);
+          packet_start_cycle = core_cycle;
           packet_dest = dest;
           packet_size = (count == 0 || count > 8) ? 8 : int'(count);
           packet_left = packet_size;
@@ -1267,7 +1274,6 @@ module alderney_ave_tb;
           if (b_lines[batch] >= b_lines_high[batch])
             fail($sformatf("batch %0d line %0d without last", batch, k));
           result_open = batch;
-          expect_next_line = 1;
         end
       end
     endfunction
@@ -1304,7 +1310,7 @@ module alderney_ave_tb;
         if (word[w] != 0)
           fail($sformatf("status word %0d is %h, expected 0", w, word[w]));
       s.high[1] = done_batches - s.transfer_base[1];
-      s.high[2] = sent_packets - s.transfer_base[2] + (s.quiet ? 0 : 2);
+      s.high[2] = sent_packets - s.transfer_base[2] + (packet_left != 0 ? 1 : 0);
       s.high[3] = accepted_responses - s.transfer_base[3];
       s.high[4] = dropped_responses - s.transfer_base[4];
       for (int w = 0; w < 10; w++) begin
@@ -1333,7 +1339,7 @@ module alderney_ave_tb;
       core_low_cycles = core_rst_n ? 0 : core_low_cycles + 1;
 
       // outputs during and after core reset
-      if (reset_done && core_low_cycles > GRACE_OWN) begin
+      if (reset_done && core_low_cycles > RESET_GRACE) begin
         if (m_pkt_valid !== 1'b0)
           fail("m_pkt_valid not 0 during core reset");
         if (m_res_valid !== 1'b0)
@@ -1355,9 +1361,9 @@ module alderney_ave_tb;
       // links are quiet early in a core reset, then ready for the release
       if (!core_rst_n) begin
         previous_in_reset = 1;
-        next_m_pkt_ready = core_low_cycles > GRACE_OWN;
-        next_m_res_ready = core_low_cycles > GRACE_OWN;
-        if (core_low_cycles > GRACE_OWN && !response_busy)
+        next_m_pkt_ready = core_low_cycles > RESET_GRACE;
+        next_m_res_ready = core_low_cycles > RESET_GRACE;
+        if (core_low_cycles > RESET_GRACE && !response_busy)
           choose_response();
         next_s_rsp_valid = response_busy;
       end else begin
@@ -1372,10 +1378,7 @@ module alderney_ave_tb;
                {m_res_tag, m_res_line, m_res_last, m_res_kind} != previous_res_side))
             fail($sformatf("result line changed or dropped before it was taken (was tag %h line %0d, now valid %0d tag %h line %0d)",
                          previous_res_side[20:5], previous_res_side[4:3], m_res_valid, m_res_tag, m_res_line));
-          if (expect_next_line && !m_res_valid)
-            fail("lines of a batch not back to back");
         end
-        expect_next_line = 0;
 
         // latency from the completing response to line 0
         if (m_res_valid && m_res_kind != KIND_STATUS && m_res_line == 0 && tag_to_batch.exists(int'(m_res_tag))) begin
@@ -1484,7 +1487,6 @@ module alderney_ave_tb;
       unresolved = 0;
       status_queue.delete();
       result_open = -1;
-      expect_next_line = 0;
 
       // transport and DMA engines are reset together with the core
       for (int t = 0; t < TAGS; t++) begin
@@ -1639,6 +1641,8 @@ module alderney_ave_tb;
       int start = stream_first_cycle.size();
       int first = batch_count;
       real rate;
+      round_trip_low = 100;
+      round_trip_high = 200;
       for (int i = 0; i < batches; i++) begin
         int batch = new_batch(16);
         case (mix)
@@ -1788,6 +1792,21 @@ module alderney_ave_tb;
       wait_quiet(40000);
       result_ready_mode = READY_HIGH;
       quiet_status();
+
+      // Hold more full batches than the engine has batch slots, then let
+      // shorter batches take each slot as it frees. The lines of the short
+      // batches cover beats that the full ones had filled.
+      $display("backpressure: round trip of 900 to 1000 cycles, 80 full batches, then 80 short ones");
+      round_trip_low = 900;
+      round_trip_high = 1000;
+      for (int i = 0; i < 80; i++)
+        queue_batch(random_batch(16, 1, 25));
+      for (int i = 0; i < 80; i++)
+        queue_batch(random_batch(urange(1, 15), 3, 30));
+      wait_quiet(40000);
+      round_trip_low = 100;
+      round_trip_high = 250;
+      quiet_status();
     endtask
 
     // reset placed over a window of host and core cycles around an accepted beat
@@ -1846,6 +1865,7 @@ module alderney_ave_tb;
 
       int long_beats[3] = '{17, 20, 24};
       int empty_beats[4] = '{1, 5, 16, 20};
+      int sparse_beats[5] = '{5, 8, 12, 13, 16};
 
       // batches over 16 beats, with valid elements past beat 16
       foreach (long_beats[i]) begin
@@ -1865,6 +1885,19 @@ module alderney_ave_tb;
       mixed_traffic(20, 60, 16);
       wait_quiet();
       quiet_status();
+
+      // one to four valid elements in long batches
+      for (int count = 1; count <= 4; count++)
+        foreach (sparse_beats[i]) begin
+          batch = new_batch(sparse_beats[i]);
+          for (int n = 0; n < count; n++) begin
+            int e;
+            do e = urange(0, 2 * sparse_beats[i] - 1); while (b_element[batch][e].valid);
+            set_element(batch, e, dest_pool[urange(0, 3)], rand64()[1:0]);
+          end
+          queue_batch(batch);
+        end
+      wait_quiet();
 
       // responses with tags that are not outstanding, between batches
       for (int i = 0; i < 6; i++) begin
@@ -1925,6 +1958,29 @@ module alderney_ave_tb;
       wait_quiet();
       set_limit(8);
       quiet_status(1);
+
+      // A ladder of batches puts a long destination behind 0 to 12 single
+      // ones, starting on even and then on odd elements, so that a full
+      // packet is built in every builder. Single-element batches in between
+      // shift the close events against each other from pass to pass.
+      for (int pass = 0; pass < 4; pass++)
+        for (int side = 0; side < 2; side++)
+          for (int singles = 0; singles <= 12 - side; singles++) begin
+            int batch = new_batch(16);
+            for (int d = 0; d < singles; d++)
+              set_element(batch, 2 * d + side, dest_pool[10 + d], rand64()[1:0]);
+            for (int e = 2 * singles + side; e < 32; e++)
+              set_element(batch, e, dest_pool[30], rand64()[1:0]);
+            queue_batch(batch);
+            repeat (urange(0, 3)) begin
+              batch = new_batch(1);
+              set_element(batch, urange(0, 1), dest_pool[31], rand64()[1:0]);
+              queue_batch(batch);
+            end
+          end
+      wait_quiet();
+      $display("config: ladder done");
+      quiet_status();
 
       // more destinations than builders
       for (int i = 0; i < 10; i++) begin
@@ -2111,6 +2167,7 @@ module alderney_ave_tb;
                done_host_reset, done_cut, done_empty, done_early, latency_count);
       $display("summary: at most %0d packets outstanding, responses waited up to %0d cycles past their round trip, %0d cycles without s_rsp_ready",
                tags_out_peak, response_wait_peak, response_stalls);
+      $display("summary: at most %0d batches in flight", batches_peak);
       $display("FIGURE cycles %0d", core_cycle);
       if (errors != 0)
         $display("BENCH FAIL (%0d errors)", errors);
