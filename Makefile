@@ -1,0 +1,47 @@
+# Alderney-AVE build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := place
+
+PYTHON ?= python3
+CONFIG := signoff/alderney_ave.toml
+
+.PHONY: lint bench mutants check-model ci signoff
+
+# RTL checks
+lint:
+	verilator --lint-only -Wall -Wno-fatal --top-module alderney_ave \
+	  $$($(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+	  $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v \
+	  $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench
+
+mutants:
+	signoff run $(CONFIG) --only lock,design,bench,mutants
+
+check-model:
+	$(PYTHON) model/test_model.py
+
+# Implementation
+-include flow/flow.mk
+-include tests/signoff/checks.mk
+
+# Continuous integration: function checks beside the flow through placement
+CI_SIGNOFF_THREADS ?= 6
+
+.PHONY: ci ci-function ci-flow
+ci:
+	$(MAKE) -j2 ci-function ci-flow
+
+ci-function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(CI_SIGNOFF_THREADS) --out build/signoff-ci
+	$(MAKE) check-model
+	$(MAKE) flow-test
+	$(MAKE) checks-selftest
+
+ci-flow:
+	$(MAKE) flow-place
+	$(MAKE) flow-check
+	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff-early

@@ -1,0 +1,106 @@
+# Alderney-AVE implementation rules
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+FLOW_THREADS ?= 8
+
+FLOW_WORK := $(CURDIR)/build/alderney_ave
+FLOW_TECH := $(CURDIR)/build/tech/asap7_m7
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/alderney_ave/base
+FLOW_STAMPS := $(FLOW_WORK)/stamps
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+
+# DFFHQx4 and DFFLQx4 have no scan twin, and the design has no asynchronous reset.
+# The platform sets DONT_USE_CELLS itself, so the list must come from the command line.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*
+
+ORFS = cd $(FLOW_WORK) && TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) \
+	PYTHON_EXE=$(PYTHON_EXE) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+RTL_FILES := $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+$(error design.json lists no RTL files)
+endif
+
+# Inputs of each stage, besides the key of the stage before
+TECH_INPUTS := flow/tech/make_tech.py $(KIT_DIR)/config.mk $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(KIT_DIR)/KLayout/asap7.lyt $(KIT_DIR)/setRC.tcl $(KIT_DIR)/openRoad/make_tracks.tcl
+SYNTH_INPUTS := design.json $(RTL_FILES) flow/config.mk flow/stages/synth.mk $(wildcard flow/synth/*.v)
+FLOORPLAN_INPUTS := flow/stages/floorplan.mk $(wildcard flow/sdc/*.sdc) $(wildcard flow/scripts/*.tcl)
+PLACE_INPUTS := flow/stages/place.mk
+
+# Stage keys
+# A key holds the hashes of its stage's inputs and of the key before it. It is rewritten
+# only when that content changes, so a stage reruns on a changed input, never on a date alone.
+define stage_key
+$(FLOW_STAMPS)/$(1).key: $(2) flow_force
+	@mkdir -p $(FLOW_STAMPS)
+	@{ echo '$(4)'; sha256sum $(2) $(3); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) inputs changed"; fi
+endef
+
+$(eval $(call stage_key,tech,,$(TECH_INPUTS)))
+$(eval $(call stage_key,synth,$(FLOW_STAMPS)/tech.key,$(SYNTH_INPUTS),$(FLOW_DONT_USE)))
+$(eval $(call stage_key,floorplan,$(FLOW_STAMPS)/synth.key,$(FLOORPLAN_INPUTS)))
+$(eval $(call stage_key,place,$(FLOW_STAMPS)/floorplan.key,$(PLACE_INPUTS)))
+
+.PHONY: flow_force
+flow_force:
+
+# Seven-layer technology
+$(FLOW_TECH)/config.mk: $(FLOW_STAMPS)/tech.key
+	$(PYTHON_EXE) flow/tech/make_tech.py --out $(FLOW_TECH)
+
+# Synthesis
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.key $(FLOW_TECH)/config.mk
+	@mkdir -p $(FLOW_WORK)
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+# Floorplan, scan swap, macros, pins, taps and power grid
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.key $(FLOW_RESULTS)/1_synth.odb
+	$(ORFS) do-floorplan
+
+# Global and detailed placement
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place.key $(FLOW_RESULTS)/2_floorplan.odb
+	$(ORFS) do-place
+
+.PHONY: synth floorplan place
+synth: flow-synth
+floorplan: flow-floorplan
+place: flow-place
+
+.PHONY: flow-tech flow-synth flow-floorplan flow-place flow-check flow-test flow-early flow-outline flow-clean flow-report flow-picture
+flow-tech: $(FLOW_TECH)/config.mk
+flow-synth: $(FLOW_RESULTS)/1_synth.odb
+flow-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+flow-place: $(FLOW_RESULTS)/3_place.odb
+
+# Placed design against the floorplan and scan targets
+flow-check: $(FLOW_RESULTS)/3_place.odb
+	CHECK_DB=$(FLOW_RESULTS)/3_place.odb openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) tests/flow/check_placed.tcl
+
+# Own checks, each seen to fail on its bad inputs in tests/cases
+flow-test:
+	$(PYTHON_EXE) tests/flow/test_tech.py
+	$(PYTHON_EXE) tests/flow/test_check_placed.py
+
+# Constraints and taps of the placed design
+flow-early: $(FLOW_RESULTS)/3_place.odb
+	signoff run signoff/alderney_ave.toml --early $(FLOW_RESULTS)/3_place.odb
+
+# Core outline from the first synthesis, to be written into flow/config.mk by hand
+flow-outline: $(FLOW_RESULTS)/1_synth.odb
+	$(PYTHON_EXE) flow/outline.py $(FLOW_WORK)/reports/asap7/alderney_ave/base/synth_stat.txt
+
+flow-clean:
+	rm -rf $(FLOW_WORK) $(CURDIR)/build/tech
+
+# Placed timing report and layout picture
+flow-report: $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report/report_place.tcl RUN_LOG_NAME_STEM=report_place
+
+flow-picture: $(FLOW_RESULTS)/3_place.odb
+	PICTURE_DB=$(FLOW_RESULTS)/3_place.odb PICTURE_TSV=$(FLOW_WORK)/place_instances.tsv \
+	  openroad -no_splash -exit flow/report/dump_instances.tcl
+	$(PYTHON_EXE) flow/report/layout_picture.py $(FLOW_WORK)/place_instances.tsv runs/img/place.png

@@ -1,0 +1,203 @@
+# Technology LEF whose M7 rule names M8
+VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+
+UNITS
+ DATABASE MICRONS 1000 ;
+END UNITS
+
+LAYER M1
+  TYPE ROUTING ;
+  DIRECTION VERTICAL ;
+  PITCH 0.064 ;
+  WIDTH 0.032 ;
+  SPACING 0.032 ;
+END M1
+
+LAYER V1
+  TYPE CUT ;
+  SPACING 0.046 ;
+  WIDTH 0.032 ;
+END V1
+
+LAYER M2
+  TYPE ROUTING ;
+  DIRECTION HORIZONTAL ;
+  PITCH 0.064 ;
+  WIDTH 0.032 ;
+  SPACING 0.032 ;
+END M2
+
+LAYER V2
+  TYPE CUT ;
+  SPACING 0.046 ;
+  WIDTH 0.032 ;
+END V2
+
+LAYER M3
+  TYPE ROUTING ;
+  DIRECTION VERTICAL ;
+  PITCH 0.064 ;
+  WIDTH 0.032 ;
+  SPACING 0.032 ;
+END M3
+
+LAYER V3
+  TYPE CUT ;
+  SPACING 0.046 ;
+  WIDTH 0.032 ;
+END V3
+
+LAYER M4
+  TYPE ROUTING ;
+  DIRECTION HORIZONTAL ;
+  PITCH 0.064 ;
+  WIDTH 0.032 ;
+  SPACING 0.032 ;
+END M4
+
+LAYER V4
+  TYPE CUT ;
+  SPACING 0.046 ;
+  WIDTH 0.032 ;
+END V4
+
+LAYER M5
+  TYPE ROUTING ;
+  DIRECTION VERTICAL ;
+  PITCH 0.064 ;
+  WIDTH 0.032 ;
+  SPACING 0.032 ;
+END M5
+
+LAYER V5
+  TYPE CUT ;
+  SPACING 0.046 ;
+  WIDTH 0.032 ;
+END V5
+
+LAYER M6
+  TYPE ROUTING ;
+  DIRECTION HORIZONTAL ;
+  PITCH 0.064 ;
+  WIDTH 0.032 ;
+  SPACING 0.032 ;
+END M6
+
+LAYER V6
+  TYPE CUT ;
+  SPACING 0.046 ;
+  WIDTH 0.032 ;
+END V6
+
+LAYER M7
+  TYPE ROUTING ;
+  DIRECTION VERTICAL ;
+  PITCH 0.064 ;
+  WIDTH 0.032 ;
+  SPACING 0.032 ;
+ PROPERTY LEF58_SPACING " SPACING 0.05 LAYER M8 ; " ;
+END M7
+
+LAYER V7
+  TYPE CUT ;
+  SPACING 0.046 ;
+  WIDTH 0.032 ;
+END V7
+
+LAYER M8
+  TYPE ROUTING ;
+  DIRECTION HORIZONTAL ;
+  PITCH 0.064 ;
+  WIDTH 0.032 ;
+  SPACING 0.032 ;
+END M8
+
+LAYER V8
+  TYPE CUT ;
+  SPACING 0.046 ;
+  WIDTH 0.032 ;
+END V8
+
+LAYER M9
+  TYPE ROUTING ;
+  DIRECTION VERTICAL ;
+  PITCH 0.064 ;
+  WIDTH 0.032 ;
+  SPACING 0.032 ;
+END M9
+
+VIA VIA12 Default
+  LAYER M1 ;
+ RECT -0.016 -0.016 0.016 0.016 ;
+  LAYER M2 ;
+ RECT -0.016 -0.016 0.016 0.016 ;
+  LAYER V1 ;
+ RECT -0.016 -0.016 0.016 0.016 ;
+END VIA12
+
+VIA VIA23 Default
+  LAYER M2 ;
+ RECT -0.016 -0.016 0.016 0.016 ;
+  LAYER M3 ;
+ RECT -0.016 -0.016 0.016 0.016 ;
+  LAYER V2 ;
+ RECT -0.016 -0.016 0.016 0.016 ;
+END VIA23
+
+VIA VIA34 Default
+  LAYER M3 ;
+ RECT -0.016 -0.016 0.016 0.016 ;
+  LAYER M4 ;
+ RECT -0.016 -0.016 0.016 0.016 ;
+  LAYER V3 ;
+ RECT -0.016 -0.016 0.016 0.016 ;
+END VIA34
+
+VIA VIA45 Default
+  LAYER M4 ;
+ RECT -0.016 -0.016 0.016 0.016 ;
+  LAYER M5 ;
+ RECT -0.016 -0.016 0.016 0.016 ;
+  LAYER V4 ;
+ RECT -0.016 -0.016 0.016 0.016 ;
+END VIA45
+
+VIA VIA56 Default
+  LAYER M5 ;
+ RECT -0.016 -0.016 0.016 0.016 ;
+  LAYER M6 ;
+ RECT -0.016 -0.016 0.016 0.016 ;
+  LAYER V5 ;
+ RECT -0.016 -0.016 0.016 0.016 ;
+END VIA56
+
+VIA VIA67 Default
+  LAYER M6 ;
+ RECT -0.016 -0.016 0.016 0.016 ;
+  LAYER M7 ;
+ RECT -0.016 -0.016 0.016 0.016 ;
+  LAYER V6 ;
+ RECT -0.016 -0.016 0.016 0.016 ;
+END VIA67
+
+VIA VIA78 Default
+  LAYER M7 ;
+ RECT -0.016 -0.016 0.016 0.016 ;
+  LAYER M8 ;
+ RECT -0.016 -0.016 0.016 0.016 ;
+  LAYER V7 ;
+ RECT -0.016 -0.016 0.016 0.016 ;
+END VIA78
+
+VIA VIA89 Default
+  LAYER M8 ;
+ RECT -0.016 -0.016 0.016 0.016 ;
+  LAYER M9 ;
+ RECT -0.016 -0.016 0.016 0.016 ;
+  LAYER V8 ;
+ RECT -0.016 -0.016 0.016 0.016 ;
+END VIA89
+
+END LIBRARY
