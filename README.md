@@ -27,8 +27,9 @@ listed in `signoff/pending`.
 | RTL coverage | 90% lines and branches | 100% and 100% | signoff coverage (run 2) |
 | Core clock, setup at SS after placement | WNS no worse than -45 ps | -1,204 ps (missed) | run 3 |
 | Instances after synthesis | about 50,000 planned | 131,735 | run 3 |
-| SLVT share | at most 28% | see runs/README.rst | run 3 |
-| Grid track shares | M7 25%, M4 to M6 10% | see runs/README.rst | run 3 |
+| SLVT share | at most 28% | not measured on run 3 | |
+| Grid track shares | M7 25%, M4 to M6 10% | M7 17.6%, M6 7.8%, M5 6.5%, M4 0% | run 3 (`make flow-check`) |
+| Hold at FF on macro inputs, before the tree | estimate | -23.5 ps on 696 of 1,644 inputs | run 3 |
 | Static IR drop | 3% per rail | not run yet | |
 | Setup and hold, both modes, extracted | no violation | not run yet | |
 
