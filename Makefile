@@ -38,10 +38,10 @@ ci:
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(CI_SIGNOFF_THREADS) --out build/signoff-ci
 	$(MAKE) check-model
-	$(MAKE) flow-test
 	$(MAKE) checks-selftest
 
 ci-flow:
 	$(MAKE) flow-place
 	$(MAKE) flow-check
+	$(MAKE) flow-test
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff-early
