@@ -34,7 +34,7 @@ Clocks and resets
    * - ``scan_en``
      - in
      - Scan shift enable. Hold it at 0 in functional operation.
-   * - ``scan_in[31:0]``, ``scan_out[31:0]``
+   * - ``scan_in[39:0]``, ``scan_out[39:0]``
      - in, out
      - Scan chains. They are stitched by the back end. ``scan_out`` is 0 in
        the RTL.
@@ -233,7 +233,8 @@ and the start of the next.
      - Beat accepted.
 
 ``m_pkt_dest``, ``m_pkt_tag`` and ``m_pkt_count`` of a half are zero when
-its start bit is 0. Slots that no element fills are zero.
+its start bit is 0. Slots that no element fills are zero. While
+``m_pkt_valid`` is low, the data and sideband are undefined.
 
 .. list-table:: Element word (one slot)
    :header-rows: 1

@@ -148,6 +148,15 @@ elements of a beat against every open builder at once. When an element
 needs a builder and none is free, the builder opened first is closed,
 the eviction is counted, and the beat waits one cycle.
 
+The sorter takes beats through a two-entry buffer with a registered
+ready, so its accept decision never reaches the FIFO's read pointer. Its
+updates to the batch table and its status events leave from registers,
+one cycle after the beat. The batch table checks a close one cycle later
+again, from the slot's stored size and count, so a batch that completes
+on its close (an empty batch, or one whose responses all returned first)
+offers its lines up to two core cycles later than one completed by a
+response.
+
 At the end of a batch every open builder closes in the same cycle, so
 that all builders are free for the next batch. The flush queue holds
 snapshots of the builders, each with a mask of those that closed, and
@@ -166,13 +175,26 @@ returns the old word on a write cycle). Otherwise the tag returns to the
 pool. In a cycle without a response, a waiting descriptor takes a tag
 from the pool with a write-only access. A response never waits, and a
 packet waits for a tag only while the pool is empty. A response whose tag
-is not outstanding reads the map, is dropped, and pairs with nothing.
+is not outstanding reads the map, is dropped, and pairs with nothing. If
+a descriptor is waiting in that cycle, the access still writes the
+descriptor into the map entry of that tag, which no packet in flight
+uses, and the descriptor keeps waiting. The next packet given that tag
+writes its own entry. The next free tag is searched one cycle ahead.
 
 Up to four packets are in assembly. Each cycle every request bank serves
 one pending element of those packets, oldest packet first, and every
 lane of the 8x8 crossbar carries one element to its position in the
 assembly buffer. Conflicting packets therefore proceed side by side.
 Packets leave in the order in which their builders closed.
+
+The gather takes two stages. Each lane picks its oldest pending word in
+one cycle, and the banks arbitrate between the held picks in the next,
+with the grant registered as the bank's read address. The request banks
+have no registers of their own: the registered grant and the sorter's
+registered write reach the macro through a select, and the macro output
+goes straight to the crossbar. A read that meets a sorter write to its
+bank in the same cycle is lost and returns to its lane's hold for the
+next arbitration.
 
 The link stage is an output register with a skid register behind it.
 ``m_pkt_ready``, ORed with a registered empty flag, is the load enable of
@@ -184,9 +206,12 @@ result link is built the same way.
 Scatter, completion and result
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Up to four response beats wait in staging. Each cycle every return bank
+Up to six response beats wait in staging. Each cycle every return bank
 takes one pending old value, from the oldest beat first and the lowest
 element index first, through a select from any staged lane to any bank.
+The grants for the next cycle are computed from next-state values and
+registered, so the select is driven by flops. A new beat finds its head
+lanes in its first cycle and is steered from its second.
 A beat whose lanes fall in one bank takes them over extra cycles while
 other banks go on. Because any lane can reach any bank, single-element
 responses, which all use lane 0, are steered up to eight a cycle.
@@ -197,15 +222,24 @@ batch is complete when it is closed and its count equals its number of
 valid elements. This is checked at every count update and also when the
 batch closes, because a batch can close after its last response has
 returned, or with no valid element at all. A line is read once no staged
-old value of that line is still waiting for its bank.
+old value of that line is still waiting for its bank. The scatter answers
+this for all four lines of the picked slot from a register, one cycle
+after the pick. Line 0 is read at the pick, and a busy answer drops that
+read and issues it again, so the check can only delay a line.
+
+A response whose tag is not outstanding is dropped at the end of the same
+wait pipeline, and the accepted and dropped events reach the status
+counters one cycle after the response is taken.
 
 Response-to-result latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each macro read spans three edges: the address registered beside the
-macro, the access, and the output register. The response that completes
-a batch, without contention, reaches the result link in eight core
-cycles against the limit of nine.
+Each read of the element map and the return banks spans three edges:
+the address registered beside the macro, the access, and the output
+register. The response that completes
+a batch, without contention, reaches the result link in nine core cycles,
+which is the limit. The pick of a complete batch is registered so that
+the take, the line 0 read and the batch table's clear all come from flops.
 
 .. list-table::
    :header-rows: 1
@@ -219,17 +253,20 @@ cycles against the limit of nine.
    * - E2
      - Map access
    * - E3
-     - Map entry registered into the staging entry
+     - Map entry registered into the staging entry; completion count update registered
    * - E4
-     - Completion count updated and completion flagged; the response's old
-       values in the return-bank input registers
+     - Completion count updated and completion flagged; the new entry's head
+       lanes and bank grants registered
    * - E5
-     - Return-bank write; line 0 read address registered
+     - Complete batch picked (slot registered); the response's old values in
+       the return-bank input registers
    * - E6
-     - Line 0 read access
+     - Return-bank write; line 0 read address registered
    * - E7
-     - Bank output registers
+     - Line 0 read access
    * - E8
+     - Bank output registers
+   * - E9
      - Result output register, ``m_res_valid`` high
 
 A completing packet whose elements share a bank (elements 0, 8, 16 and
@@ -311,7 +348,9 @@ Scan is full scan with muxed-D flops. Flops are swapped to scan flops
 after floorplan and stitched by location after global placement, with
 separate chains for ``core_clk`` and ``host_clk``, so no lockup latch is
 needed. A chain holds at most about 800 flops and never ends on the first
-stage of a synchronizer. The ASAP7 scan flop has only an inverting output,
+stage of a synchronizer. The 40 chain ports follow from the flop count of
+the first placement (28,623 flops): the host domain takes as many chains
+as its flops need at 800 a chain, and the core domain takes the rest. The ASAP7 scan flop has only an inverting output,
 which the shift simulation accounts for.
 
 Clock gates serve wide registers that load rarely: the FIFO entries, the

@@ -328,36 +328,38 @@ slot and reuse slots with stale valid masks. The sparse batches of
 ladder of ``config`` fills every builder to the limit from both element
 sides.
 
-The mutants below survive every run. Each leaves the ports unchanged, or
-changes only timing that :doc:`interface` does not bound, so no short test
-can catch it.
+After the timing changes of run 6, the mutant check caught 27 of 30
+mutants over all modules and 17 of 20 in control logic (the sign-off
+command's own draw, ``--only lock,design,bench,mutants,coverage -j 6``).
+Two further draws were set aside by the command because they change only
+a RAM's idle pins or scan mode. The survivors below are listed but not
+yet answered by a better test.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 50 50
 
    * - Mutant
-     - Why no run catches it
-   * - ``u_batch_table``: the valid mask of beat 0 of a slot is not
-       cleared when the slot is allocated
-     - The first beat of every batch writes the beat 0 mask, in the
-       allocation cycle or, if the beat waits, before the batch can end.
-   * - ``u_request_banks``: one bank's enable is held high during reset
-     - The bank reads during reset into its output register, which only
-       a lane that was granted the bank takes, and no lane is granted
-       then.
-   * - ``u_packetizer``: every read grant also enables the banks that no
-       lane was granted
-     - Those banks read row 0 into output registers that no lane selects.
-   * - ``u_packetizer``: a half that continues a packet also waits for
-       the packet to be complete
-     - A packet starts only when all its halves are in, so a continuing
-       half always finds it complete.
-   * - ``u_packetizer``: one gather lane loses its age priority for the
-       request banks
-     - The banks are read in another order, so a packet can leave a few
-       cycles later. Its content and the packet order stay the same, and
-       the rate and latency figures stay within their bounds.
+     - State
+   * - ``u_packetizer.lane_zone[1]`` stuck at 0
+     - Open. Probably changes only the gather order of lane 1, which
+       :doc:`interface` does not bound, but this was not analyzed.
+   * - ``u_scatter.count_elements[0]`` stuck at 0 in the batch table's
+       per-slot count (``base ^ add``)
+     - Open, not analyzed. A wrong count should stop a batch from
+       completing, so this survivor points at a gap in the bench.
+   * - ``u_scatter.entry_lines[16]`` stuck at 0 in the line-busy answer
+     - Open. A line read can then overtake a staged write of that line;
+       no run was found that reaches it.
+   * - ``u_scatter.entries_full_if_read`` stuck at 1
+     - Open. Probably only withholds ``s_rsp_ready`` longer, which
+       :doc:`interface` allows, but this was not analyzed.
+   * - ``u_batch_table.g_slot[10]`` allocation gate enable stuck at 0 for
+       the mask clear
+     - Open, not analyzed.
+   * - ``u_packetizer.push_ready``: ``skid_empty & ~push & push_after``
+       stuck at 0
+     - Open. Probably only delays a beat, but this was not analyzed.
 
 Every line and branch of the RTL is reached by the runs, so no coverage
 exclusion is needed.

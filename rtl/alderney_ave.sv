@@ -260,7 +260,6 @@ module alderney_ave
 
   ave_request_banks u_request_banks (
     .clk      (core_clk),
-    .rst      (core_rst),
     .wr_valid (bank_wr_valid),
     .wr_row   (bank_wr_row),
     .wr_data  (bank_wr_data),
@@ -310,7 +309,6 @@ module alderney_ave
 
   ave_element_map u_element_map (
     .clk   (core_clk),
-    .rst   (core_rst),
     .ce    (map_ce),
     .we    (map_we),
     .addr  (map_addr),
@@ -326,8 +324,7 @@ module alderney_ave
   logic [ROW_W-1:0]               ret_rd_row;
   logic [BANKS-1:0][63:0]         ret_rd_data;
   logic [SLOT_W-1:0]              line_busy_slot;
-  logic [1:0]                     line_busy_line;
-  logic                           line_busy;
+  logic [3:0]                     line_busy;
 
   ave_scatter u_scatter (
     .clk                  (core_clk),
@@ -349,7 +346,6 @@ module alderney_ave
     .ret_wr_row           (ret_wr_row),
     .ret_wr_data          (ret_wr_data),
     .line_busy_slot       (line_busy_slot),
-    .line_busy_line       (line_busy_line),
     .line_busy            (line_busy),
     .ev_response_accepted (events.response_accepted),
     .ev_response_dropped  (events.response_dropped)
@@ -386,7 +382,6 @@ module alderney_ave
     .status_line      (status_line),
     .status_take      (status_take),
     .line_busy_slot   (line_busy_slot),
-    .line_busy_line   (line_busy_line),
     .line_busy        (line_busy),
     .ret_rd_valid     (ret_rd_valid),
     .ret_rd_row       (ret_rd_row),

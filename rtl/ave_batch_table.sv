@@ -53,8 +53,8 @@ module ave_batch_table
   logic [SLOTS-1:0]       take_hit;
   logic [SLOTS-1:0]       release_hit;
   logic [SLOTS-1:0]       complete_set;
-  logic [SLOTS-1:0]       count_select;
-  logic [SLOTS-1:0]       close_select;
+  logic [SLOTS-1:0]       close_check;
+  logic [SLOTS-1:0]       offer;
   logic [SLOTS-1:0]       info_select;
 
   localparam int GROUP = 8;
@@ -62,56 +62,47 @@ module ave_batch_table
 
   logic [SLOTS-1:0]       search;
   logic [GROUPS-1:0]      group_any;
+  logic [GROUPS-1:0]      group_pick;
+  logic [SLOTS-1:0]       candidate_pick;
   logic [GROUPS-1:0][2:0] group_first;
   logic [2:0]             first_group;
   logic                   candidate_found;
   logic [SLOT_W-1:0]      candidate;
 
-  logic [5:0]             count_done;
-  logic [5:0]             count_stored_size;
-  logic                   count_stored_closed;
-  logic [5:0]             close_stored_done;
-  logic [5:0]             count_sum;
-  logic [5:0]             count_add;
-  logic [4:0]             count_carry;
-  logic                   count_reaches;
-  logic                   count_with_close;
-  logic                   count_closed;
-  logic [5:0]             count_size;
-  logic                   count_complete;
-  logic                   close_with_alloc;
-  logic                   close_with_count;
-  logic [5:0]             close_done;
-  logic                   close_complete;
+  logic [SLOTS-1:0][5:0]  done_sum;
+  logic                   take_q;
+  logic [SLOT_W-1:0]      take_slot_q;
+
+  function automatic logic [GROUP-1:0] lowest8(input logic [GROUP-1:0] bits);
+    for (int i = 0; i < GROUP; i++) begin
+      lowest8[i] = bits[i] & ~|(bits & ~(GROUP'('1) << i));
+    end
+  endfunction
+
+  // test done + count == size without the carry chain: each bit of
+  // done ^ count ^ size must equal the carry that the bits below produce
+  function automatic logic reaches(input logic [5:0] base, input logic [5:0] add, input logic [5:0] total);
+    logic [4:0] carry;
+    carry = (base[4:0] & add[4:0]) | ((base[4:0] ^ add[4:0]) & ~total[4:0]);
+    reaches = (base ^ add ^ total) == {carry, 1'b0};
+  endfunction
 
   // decode the slot of every request
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      count_select[s] = count_slot == SLOT_W'(s);
-      close_select[s] = close_slot == SLOT_W'(s);
-      info_select[s] = info_slot == SLOT_W'(s);
-    end
-  end
-
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      alloc_hit[s] = slot_alloc & (slot_free == SLOT_W'(s));
+      alloc_hit[s] = slot_alloc & offer[s];
       update_hit[s] = update_valid & (update_slot == SLOT_W'(s));
-      close_hit[s] = close_valid & close_select[s];
-      count_hit[s] = count_valid & count_select[s];
+      close_hit[s] = close_valid & (close_slot == SLOT_W'(s));
+      count_hit[s] = count_valid & (count_slot == SLOT_W'(s));
       take_hit[s] = take_valid & (take_slot == SLOT_W'(s));
       release_hit[s] = release_valid & (release_slot == SLOT_W'(s));
     end
   end
 
-  // Search for the next free slot from registers alone, leaving out the slot on
+  // The slot on offer is also kept one-hot, so the search and the allocation
+  // strobes need no decode of slot_free. The search leaves out the slot on
   // offer, so an allocation only selects the result and slot_free stays stable.
-  always_comb begin
-    search = ~busy;
-    if (slot_available) begin
-      search[slot_free] = 1'b0;
-    end
-  end
+  assign search = ~busy & ~(offer & {SLOTS{slot_available}});
 
   // find the lowest free slot in two levels of eight
   always_comb begin
@@ -123,6 +114,10 @@ module ave_batch_table
           group_first[g] = 3'(i);
         end
       end
+    end
+    group_pick = lowest8(group_any);
+    for (int g = 0; g < GROUPS; g++) begin
+      candidate_pick[GROUP*g +: GROUP] = lowest8(search[GROUP*g +: GROUP]) & {GROUP{group_pick[g]}};
     end
   end
 
@@ -141,8 +136,10 @@ module ave_batch_table
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_available <= 1'b0;
+      offer <= '0;
     end else if (slot_alloc || !slot_available) begin
       slot_available <= candidate_found;
+      offer <= candidate_pick;
     end
   end
 
@@ -152,23 +149,26 @@ module ave_batch_table
     end
   end
 
-  // Read the slots through one-hot AND-OR trees, which map to fewer cells
-  // than binary mux trees over 64 slots.
+  // The result reads a batch in the cycle after its take, so a registered
+  // one-hot copy of the take selects the fields instead of a decode of info_slot.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      take_q <= 1'b0;
+    end else begin
+      take_q <= take_valid;
+    end
+    info_select <= take_hit;
+    take_slot_q <= take_slot;
+  end
+
+  // read the taken slot through one-hot AND-OR trees
   always_comb begin
-    count_done = '0;
-    count_stored_size = '0;
-    count_stored_closed = 1'b0;
-    close_stored_done = '0;
     info_tag = '0;
     info_beats = '0;
     info_size = '0;
     info_kind = '0;
     info_mask = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      count_done |= done[s] & {6{count_select[s]}};
-      count_stored_size |= size[s] & {6{count_select[s]}};
-      count_stored_closed |= closed[s] & count_select[s];
-      close_stored_done |= done[s] & {6{close_select[s]}};
       info_tag |= tag[s] & {16{info_select[s]}};
       info_beats |= beats[s] & {5{info_select[s]}};
       info_size |= size[s] & {6{info_select[s]}};
@@ -177,29 +177,23 @@ module ave_batch_table
     end
   end
 
-  // count update, with a close of the same slot in the same cycle
-  assign count_sum = count_done + count_add;
-  assign count_with_close = close_valid & (close_slot == count_slot);
-  assign count_closed = count_stored_closed | count_with_close;
-  assign count_size = count_with_close ? close_size : count_stored_size;
-  assign count_complete = count_valid & count_closed & count_reaches;
-
-  // Test done + count == size without the carry chain: each bit of
-  // done ^ count ^ size must equal the carry that the bits below produce.
-  assign count_add = 6'(count_elements);
-  assign count_carry = (count_done[4:0] & count_add[4:0]) | ((count_done[4:0] ^ count_add[4:0]) & ~count_size[4:0]);
-  assign count_reaches = (count_done ^ count_add ^ count_size) == {count_carry, 1'b0};
-
-  // A close that meets a count update of its slot is left to the count path,
-  // which keeps the adder out of the close compare.
-  assign close_with_alloc = slot_alloc & (slot_free == close_slot);
-  assign close_with_count = count_valid & (count_slot == close_slot);
-  assign close_done = close_with_alloc ? 6'd0 : close_stored_done;
-  assign close_complete = close_valid & ~close_with_count & (close_done == close_size);
+  // Every slot checks its own count, which keeps a 64-way read of the done
+  // counts off the response path.
+  //
+  // A close is checked one cycle later, from the stored size and count, which
+  // keeps close_size off the compare. A count in the cycle of the close is
+  // already in the stored count by then, and a later count sees the slot
+  // closed. Only batches that complete on their close wait the extra cycle.
+  always_ff @(posedge clk) begin
+    if (rst) close_check <= '0;
+    else close_check <= close_hit;
+  end
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      complete_set[s] = (count_complete & count_select[s]) | (close_complete & close_select[s]);
+      done_sum[s] = done[s] + 6'(count_elements);
+      complete_set[s] = (count_hit[s] & closed[s] & reaches(done[s], 6'(count_elements), size[s])) |
+                        (close_check[s] & (done[s] == size[s]));
     end
   end
 
@@ -273,7 +267,7 @@ module ave_batch_table
 
     // clear the count on alloc
     always_ff @(posedge done_clk) begin
-      slot_done <= count_sum & {6{~alloc_hit[s]}};
+      slot_done <= done_sum[s] & {6{~alloc_hit[s]}};
     end
 
     assign tag[s] = slot_tag;
@@ -286,6 +280,10 @@ module ave_batch_table
   // requests only reach slots in use
   assert property (@(posedge clk) disable iff (rst) !slot_alloc || slot_available);
   assert property (@(posedge clk) disable iff (rst) !count_valid || busy[count_slot]);
-  assert property (@(posedge clk) disable iff (rst) !close_valid || busy[close_slot] || close_with_alloc);
+  assert property (@(posedge clk) disable iff (rst) !close_valid || busy[close_slot]);
+
+  // the one-hot copies match the binary slots
+  assert property (@(posedge clk) disable iff (rst) !slot_available || offer == SLOTS'(1) << slot_free);
+  assert property (@(posedge clk) disable iff (rst) !take_q || info_slot == take_slot_q);
 
 endmodule

@@ -52,6 +52,8 @@ module ave_cdc_fifo
   logic [POINTER_W-1:0] wr_gray_synced;
   logic                 load;
   logic                 output_clk;
+  logic [DEPTH-1:0]     read_select;
+  beat_t                head;
 
   // write pointer
   assign push = wr_valid & ~wr_rst;
@@ -79,7 +81,7 @@ module ave_cdc_fifo
   // The ingress decides its ready one cycle ahead and holds the beat one more
   // cycle in its pin register, so space means two entries left after this write.
   assign wr_used = wr_pointer - from_gray(rd_gray_synced);
-  assign wr_space = (wr_used + POINTER_W'(wr_valid)) <= POINTER_W'(DEPTH - 2);
+  assign wr_space = wr_valid ? wr_used <= POINTER_W'(DEPTH - 3) : wr_used <= POINTER_W'(DEPTH - 2);
 
   // storage, one gated clock per entry
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -119,12 +121,23 @@ module ave_cdc_fifo
       rd_pointer <= '0;
       rd_gray <= '0;
       rd_valid <= 1'b0;
+      read_select <= DEPTH'(1);
     end else begin
       if (load) begin
         rd_pointer <= rd_pointer_next;
         rd_gray <= to_gray(rd_pointer_next);
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       rd_valid <= load | (rd_valid & ~rd_ready);
+    end
+  end
+
+  // Select the head entry with a one-hot copy of the read address, which
+  // avoids decoding the pointer in front of every output bit.
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head = head | (storage[i] & {$bits(beat_t){read_select[i]}});
     end
   end
 
@@ -137,8 +150,11 @@ module ave_cdc_fifo
   );
 
   always_ff @(posedge output_clk) begin
-    rd_beat <= storage[rd_pointer[ADDR_W-1:0]];
+    rd_beat <= head;
   end
+
+  // the one-hot read select follows the read pointer
+  assert property (@(posedge rd_clk) disable iff (rd_rst) !rd_valid || read_select == DEPTH'(1) << rd_pointer[ADDR_W-1:0]);
 
   // the ingress never writes a full FIFO
   assert property (@(posedge wr_clk) disable iff (wr_rst) !wr_valid || wr_used != POINTER_W'(DEPTH));

@@ -75,19 +75,35 @@ module ave_config
   assign counter_event[COMMAND_WORD] = command_taken;
   assign counter_event[9] = events.builder_evicted;
 
-  // Increment from the register alone and select with the event, which keeps
-  // the late command strobe out of the carry chain.
+  // Each counter keeps a flag per byte that is set while the byte is all ones,
+  // so the carry into a byte comes from registers. Synthesis would otherwise
+  // map the 32-bit increment to a serial carry chain.
+  logic [COUNTERS-1:0][3:0]  byte_ones;
+  logic [COUNTERS-1:0][3:0]  byte_ones_next;
+
   always_comb begin
     for (int w = 0; w < COUNTERS; w++) begin
-      counter_next[w] = counter_event[w] ? counter[w] + 32'd1 : counter[w];
+      for (int b = 0; b < 4; b++) begin
+        logic       byte_carry;
+        logic [7:0] byte_value;
+        byte_carry = counter_event[w];
+        for (int c = 0; c < b; c++) begin
+          byte_carry = byte_carry & byte_ones[w][c];
+        end
+        byte_value = counter[w][8*b +: 8];
+        counter_next[w][8*b +: 8] = byte_value + 8'(byte_carry);
+        byte_ones_next[w][b] = byte_carry ? byte_value == 8'hfe : byte_ones[w][b];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       counter <= '0;
+      byte_ones <= '0;
     end else begin
       counter <= counter_next;
+      byte_ones <= byte_ones_next;
     end
   end
 
@@ -122,6 +138,13 @@ module ave_config
     end
     status_line[32*LIMIT_WORD +: 4] = snapshot_limit;
     status_line[32*LIMIT_WORD + 4 +: 4] = 4'(N_BUILDERS);
+  end
+
+  // the byte flags follow the counters
+  for (genvar w = 0; w < COUNTERS; w++) begin : g_check
+    for (genvar b = 0; b < 4; b++) begin : g_byte
+      assert property (@(posedge clk) disable iff (rst) byte_ones[w][b] == &counter[w][8*b +: 8]);
+    end
   end
 
 endmodule

@@ -4,7 +4,6 @@ module ave_element_map
   import ave_pkg::*;
 (
   input  logic             clk,
-  input  logic             rst,
   input  logic             ce,
   input  logic             we,
   input  logic [TAG_W-1:0] addr,
@@ -18,18 +17,12 @@ module ave_element_map
   map_entry_t       wdata_q;
   logic [127:0]     macro_rdata;
 
-  // macro inputs
+  // Register the macro inputs without reset, to keep the enables off the
+  // reset tree. Every source of ce and we is reset, so both are low from the
+  // second cycle of a core reset and the macro stays idle for the rest of it.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      ce_q <= 1'b0;
-      we_q <= 1'b0;
-    end else begin
-      ce_q <= ce;
-      we_q <= we;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+    ce_q <= ce;
+    we_q <= we;
     addr_q <= addr;
     wdata_q <= wdata;
   end

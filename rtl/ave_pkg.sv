@@ -12,7 +12,7 @@ package ave_pkg;
   localparam int TAGS = 256;
   localparam int INDEX_W = 5;
   localparam int MAX_BEATS = 16;
-  localparam int SCAN_CHAINS = 32;
+  localparam int SCAN_CHAINS = 40;
 
   // result kinds
   localparam logic [1:0] KIND_RESULT = 2'd0;

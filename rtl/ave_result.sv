@@ -22,8 +22,7 @@ module ave_result
   input  logic [511:0]           status_line,
   output logic                   status_take,
   output logic [SLOT_W-1:0]      line_busy_slot,
-  output logic [1:0]             line_busy_line,
-  input  logic                   line_busy,
+  input  logic [3:0]             line_busy,
   output logic                   ret_rd_valid,
   output logic [ROW_W-1:0]       ret_rd_row,
   input  logic [BANKS-1:0][63:0] ret_rd_data,
@@ -51,6 +50,15 @@ module ave_result
 
   // batch being sent
   logic                   active;
+  logic                   pick_valid;
+  logic [1:0]             read_row_line;
+  logic                   first_check;
+  logic                   first_busy;
+  logic                   read_ready;
+  logic                   busy_hit;
+  logic [3:0]             issue_select;
+  logic                   active_next;
+  logic                   status_source;
   logic [SLOT_W-1:0]      picked;
   logic [SLOTS/8-1:0]     group_pending;
   logic [SLOTS/8-1:0][2:0] group_first;
@@ -64,12 +72,12 @@ module ave_result
   logic [1:0]             batch_last_line;
   logic [2:0]             issue_line;
   logic [1:0]             land_line;
+  logic [3:0]             land_select;
   logic                   issue_open;
 
   // reads in flight
   logic [READ_STAGES-1:0]      read_valid;
   logic [READ_STAGES-1:0][1:0] read_line;
-  logic                        read_clean;
   logic                        landing;
   logic                        push_line;
   logic                        push_status;
@@ -83,8 +91,11 @@ module ave_result
   line_t                  skid;
   line_t                  result;
   logic                   skid_valid;
+  logic                   skid_select;
+  logic                   pending_any;
   logic                   skid_clk;
   logic                   output_load;
+  logic                   output_clk;
 
   // lowest set bit of eight
   function automatic logic [2:0] first_of_eight(logic [7:0] bits);
@@ -98,8 +109,7 @@ module ave_result
     return first;
   endfunction
 
-  // Pick the lowest complete slot in two levels of eight, since the pick
-  // starts the line-0 read path in the same cycle.
+  // pick the lowest complete slot in two levels of eight
   always_comb begin
     for (int g = 0; g < SLOTS / 8; g++) begin
       group_pending[g] = |complete_pending[8*g +: 8];
@@ -109,15 +119,22 @@ module ave_result
     picked[2:0] = group_first[picked[SLOT_W-1:3]];
   end
 
-  assign take_valid = ~active & (|complete_pending);
-  assign take_slot = picked;
+  // The pick is registered, and the take, the line 0 read and the batch
+  // table's clear follow from the flops in the next cycle. The taken slot's
+  // complete bit is still set in that cycle, so no pick is made in it.
+  assign pick_valid = ~active & ~take_valid & (|complete_pending);
+  assign take_slot = batch_slot;
   assign info_slot = batch_slot;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      take_valid <= 1'b0;
       batch_slot <= '0;
-    end else if (take_valid) begin
-      batch_slot <= picked;
+    end else begin
+      take_valid <= pick_valid;
+      if (pick_valid) begin
+        batch_slot <= picked;
+      end
     end
   end
 
@@ -150,25 +167,31 @@ module ave_result
   // read at landing.
   assign issue_limit = info_wait ? 2'd1 : batch_last_line;
   assign issue_open = active & (issue_line <= {1'b0, issue_limit});
-  assign line_busy_slot = active ? batch_slot : picked;
-  assign line_busy_line = active ? issue_line[1:0] : 2'd0;
-  assign ret_rd_row = {line_busy_slot, line_busy_line};
+  assign line_busy_slot = batch_slot;
+  assign read_row_line = active ? issue_line[1:0] : 2'd0;
+  assign ret_rd_row = {batch_slot, read_row_line};
 
-  // Line 0 of a new batch is read without waiting for line_busy, which comes
-  // too late on that path, and a busy answer drops the read instead.
-  assign ret_rd_valid = take_valid ? ~skid_valid : (issue_open & ~line_busy & ~skid_valid);
-  assign read_clean = ret_rd_valid & ~line_busy;
+  // The scatter answers line_busy for every line of batch_slot from its
+  // flops, one cycle late. Line 0 of a new batch is read at the take without
+  // an answer. The answer for it comes in the next cycle, and a busy answer
+  // drops the read there and issues line 0 again.
+  assign first_busy = first_check & line_busy[0];
+  assign read_ready = ~skid_valid & (take_valid | issue_open);
+  assign busy_hit = (|(line_busy & issue_select)) | first_busy;
+  assign ret_rd_valid = read_ready & (take_valid | ~busy_hit);
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      first_check <= 1'b0;
       read_valid <= '0;
     end else begin
-      read_valid <= {read_valid[READ_STAGES-2:0], read_clean};
+      first_check <= take_valid & ret_rd_valid;
+      read_valid <= {read_valid[READ_STAGES-2:1], read_valid[0] & ~first_busy, ret_rd_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    read_line <= {read_line[READ_STAGES-2:0], line_busy_line};
+    read_line <= {read_line[READ_STAGES-2:0], read_row_line};
   end
 
   // A line that lands while the skid register is full is dropped and read
@@ -179,31 +202,44 @@ module ave_result
   assign rewind = landing & skid_valid;
   assign batch_end = push_line & (land_line == batch_last_line);
 
+  assign active_next = take_valid | (active & ~batch_end);
+
+  // Use a separate flop for the line source, so the wide data select does
+  // not load the active flop that the read control depends on.
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;
-    end else if (take_valid) begin
-      active <= 1'b1;
-    end else if (batch_end) begin
-      active <= 1'b0;
+      status_source <= 1'b1;
+    end else begin
+      active <= active_next;
+      status_source <= ~active_next;
     end
   end
 
+  // issue_select is a one-hot copy of issue_line[1:0] for the busy select
   always_ff @(posedge clk) begin
     if (take_valid) begin
-      issue_line <= {2'd0, read_clean};
+      issue_line <= {2'd0, ret_rd_valid};
+      issue_select <= ret_rd_valid ? 4'b0010 : 4'b0001;
+    end else if (first_busy) begin
+      issue_line <= '0;
+      issue_select <= 4'b0001;
     end else if (rewind) begin
       issue_line <= {1'b0, land_line};
+      issue_select <= land_select;
     end else if (ret_rd_valid) begin
       issue_line <= issue_line + 3'd1;
+      issue_select <= {issue_select[2:0], issue_select[3]};
     end
   end
 
   always_ff @(posedge clk) begin
     if (take_valid) begin
       land_line <= 2'd0;
+      land_select <= 4'b0001;
     end else if (push_line) begin
       land_line <= land_line + 2'd1;
+      land_select <= {land_select[2:0], land_select[3]};
     end
   end
 
@@ -222,31 +258,56 @@ module ave_result
 
   assign ev_batch_done = release_valid;
 
-  // status line when no complete batch waits
-  assign push_status = ~active & ~(|complete_pending) & status_valid & ~skid_valid;
+  // Status line when no complete batch waits. The wait is seen from a flop.
+  // status_valid rises one cycle after the command is taken, so every batch
+  // that was complete when the command was taken is already seen.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_any <= 1'b0;
+    end else begin
+      pending_any <= |complete_pending;
+    end
+  end
+
+  assign push_status = ~active & ~take_valid & ~pending_any & status_valid & ~skid_valid;
   assign status_take = push_status;
   assign push = push_line | push_status;
 
-  // zero holes and elements past the last beat
+  // Zero holes and elements past the last beat. The line is selected by a
+  // one-hot copy of land_line to keep the lane enables shallow.
   always_comb begin
     for (int i = 0; i < BANKS; i++) begin
-      lane_enable[i] = push_line & batch_mask[{land_line, 3'(i)}];
+      lane_enable[i] = 1'b0;
+      for (int l = 0; l < 4; l++) begin
+        lane_enable[i] = lane_enable[i] | (land_select[l] & batch_mask[8*l + i]);
+      end
     end
   end
 
+  // The line is chosen by a flop alone, so the wide data does not wait for
+  // the push decision. A line that is not pushed is never marked valid, so
+  // its content does not matter.
   always_comb begin
     for (int i = 0; i < BANKS; i++) begin
-      incoming.data[i] = (ret_rd_data[i] & {64{lane_enable[i]}}) | (status_line[64*i +: 64] & {64{push_status}});
+      incoming.data[i] = status_source ? status_line[64*i +: 64] : (ret_rd_data[i] & {64{lane_enable[i]}});
     end
-    incoming.tag = (batch_tag & {16{push_line}}) | (status_tag & {16{push_status}});
-    incoming.line = land_line & {2{push_line}};
-    incoming.last = batch_end | push_status;
-    incoming.kind = (batch_kind & {2{push_line}}) | (KIND_STATUS & {2{push_status}});
+    incoming.tag = status_source ? status_tag : batch_tag;
+    incoming.line = status_source ? 2'd0 : land_line;
+    incoming.last = status_source | (land_line == batch_last_line);
+    incoming.kind = status_source ? KIND_STATUS : batch_kind;
   end
 
-  // Output register loads on ready or when empty, through one OR gate. The
-  // skid register takes a line pushed while the output register is held.
+  // The output register loads on ready or when empty. Its load enable is a
+  // clock gate, so m_res_ready drives one gate instead of every data flop.
+  // The skid register takes a line pushed while the output register is held.
   assign output_load = m_res_ready | ~m_res_valid;
+
+  ave_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (output_load),
+    .test_en   (test_en),
+    .gated_clk (output_clk)
+  );
 
   ave_clock_gate u_skid_gate (
     .clk       (clk),
@@ -271,10 +332,14 @@ module ave_result
     end
   end
 
+  // The output select has its own flop without reset, so that it is not
+  // merged with skid_valid and the wide select does not load the read control.
   always_ff @(posedge clk) begin
-    if (output_load) begin
-      result <= skid_valid ? skid : incoming;
-    end
+    skid_select <= ~output_load & (skid_valid | push);
+  end
+
+  always_ff @(posedge output_clk) begin
+    result <= skid_select ? skid : incoming;
   end
 
   assign m_res_data = result.data;

@@ -24,13 +24,12 @@ module ave_scatter
   output logic [BANKS-1:0][ROW_W-1:0] ret_wr_row,
   output logic [BANKS-1:0][63:0]      ret_wr_data,
   input  logic [SLOT_W-1:0]           line_busy_slot,
-  input  logic [1:0]                  line_busy_line,
-  output logic                        line_busy,
+  output logic [3:0]                  line_busy,
   output logic                        ev_response_accepted,
   output logic                        ev_response_dropped
 );
 
-  localparam int ENTRIES = 5;
+  localparam int ENTRIES = 6;
   localparam int LANES = 8;
   localparam int STAGES = 3;
 
@@ -64,18 +63,32 @@ module ave_scatter
     return lines;
   endfunction
 
+  // lowest lane of a set of lanes
+  function automatic logic [LANES-1:0] lowest_lane(logic [LANES-1:0] lanes);
+    logic [LANES-1:0] first;
+    logic             seen;
+    seen = 1'b0;
+    for (int j = 0; j < LANES; j++) begin
+      first[j] = lanes[j] & ~seen;
+      seen = seen | lanes[j];
+    end
+    return first;
+  endfunction
+
   // response link registers
   logic                               took;
   logic                               valid_sampled;
   logic                               input_clk;
   logic [TAG_W-1:0]                   input_tag;
-  logic                               fresh;
+  logic                               outstanding;
   logic                               held;
   logic [1:0]                         held_age;
+  logic                               held_fresh;
 
   // wait pipeline, stage 0 being the input register
   logic [STAGES-1:0]                  stage_full;
   logic [STAGES-1:0]                  stage_occupied;
+  logic [STAGES-1:0]                  stage_fresh;
   logic [STAGES-1:0][1:0]             stage_age;
   logic [STAGES-1:0]                  stage_move;
   logic [STAGES-1:0]                  stage_full_next;
@@ -85,9 +98,12 @@ module ave_scatter
   packet_map_t [STAGES-1:0]           stage_map;
   packet_map_t [STAGES-1:0]           stage_map_source;
   logic [STAGES-1:0][3:0]             stage_lines;
+  logic [3:0]                         busy_next;
   packet_map_t                        arriving_map;
   logic                               map_due;
   logic                               input_next;
+  logic                               entries_full;
+  logic                               entries_full_if_read;
   logic                               ready_next;
 
   // staging entries
@@ -95,25 +111,32 @@ module ave_scatter
   logic [ENTRIES-1:0][LANES-1:0]      entry_pending;
   logic [ENTRIES-1:0][SLOT_W-1:0]     entry_slot;
   lane_index_t [ENTRIES-1:0]          entry_index;
+  logic [ENTRIES-1:0][BANKS-1:0][LANES-1:0] entry_bank_lanes;
   logic [ENTRIES-1:0][LANES-1:0][63:0] entry_data;
   logic [ENTRIES-1:0][ENTRIES-1:0]    entry_older;
   logic [ENTRIES-1:0]                 entry_target;
   logic [ENTRIES-1:0]                 entry_alloc;
-  logic [ENTRIES-1:0][LANES-1:0]      entry_left;
   logic [ENTRIES-1:0]                 entry_done;
   logic [ENTRIES-1:0]                 entry_valid_next;
-  logic [ENTRIES-1:0]                 entry_valid_if_read;
+  logic [ENTRIES-1:0]                 target_next;
   logic [ENTRIES-1:0][3:0]            entry_lines;
   logic                               all_valid;
   packet_map_t                        entry_map_source;
+  logic [LANES-1:0]                   alloc_lanes;
+  logic [ENTRIES-1:0]                 entry_new;
 
   // steering
-  logic [ENTRIES-1:0][BANKS-1:0][LANES-1:0] lane_request;
-  logic [ENTRIES-1:0][BANKS-1:0][LANES-1:0] lane_first;
+  logic [ENTRIES-1:0][BANKS-1:0][LANES-1:0] entry_head;
+  logic [ENTRIES-1:0][BANKS-1:0][LANES-1:0] entry_second;
   logic [ENTRIES-1:0][BANKS-1:0]            entry_request;
   logic [ENTRIES-1:0][BANKS-1:0]            entry_wins;
+  logic [ENTRIES-1:0][BANKS-1:0]            entry_grant;
+  logic [ENTRIES-1:0][BANKS-1:0]            request_kept;
+  logic [ENTRIES-1:0][BANKS-1:0]            request_next;
+  logic [ENTRIES-1:0][BANKS-1:0]            wins_next;
+  logic [ENTRIES-1:0][BANKS-1:0][63:0]      head_data;
+  logic [ENTRIES-1:0][BANKS-1:0][1:0]       head_line;
   logic [ENTRIES-1:0][LANES-1:0]            lane_granted;
-  logic [BANKS-1:0]                         bank_request;
   logic [ENTRIES-1:0]                       entry_read;
 
   // capture the response link without logic in front of the flops
@@ -145,24 +168,45 @@ module ave_scatter
     stage_data[0] <= s_rsp_data;
   end
 
+  // The packetizer qualifies the tag with rsp_valid, so it comes straight
+  // from the flops.
   assign rsp_valid = valid_sampled & took;
-  assign rsp_tag = input_tag & {TAG_W{rsp_valid}};
+  assign rsp_tag = input_tag;
 
-  // accept or drop on the packet tag
-  assign fresh = rsp_valid & tag_outstanding[input_tag];
-  assign ev_response_accepted = fresh;
-  assign ev_response_dropped = rsp_valid & ~tag_outstanding[input_tag];
+  // Accept or drop on the packet tag. The counter events are registered,
+  // since the tag lookup is deep, and reach the counters one cycle later.
+  assign outstanding = tag_outstanding[input_tag];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_response_accepted <= 1'b0;
+      ev_response_dropped <= 1'b0;
+    end else begin
+      ev_response_accepted <= rsp_valid & outstanding;
+      ev_response_dropped <= rsp_valid & ~outstanding;
+    end
+  end
+
+  // Every captured response enters the wait pipeline and carries its tag
+  // check in a flop, so the tag lookup only feeds registers. A dropped
+  // response leaves the last stage without taking an entry.
+  always_ff @(posedge clk) begin
+    if (rsp_valid) begin
+      held_fresh <= outstanding;
+    end
+  end
 
   // Responses wait here for their map entry, which arrives three edges after
   // the response, so that the entries hold only lanes ready to steer.
   assign held = stage_full[0];
-  assign stage_occupied[0] = fresh | held;
+  assign stage_occupied[0] = rsp_valid | held;
   assign stage_age[0] = held_age & {2{held}};
+  assign stage_fresh[0] = held_fresh;
   assign stage_occupied[STAGES-1:1] = stage_full[STAGES-1:1];
-  assign all_valid = &entry_valid;
+  assign all_valid = ~|entry_target;
 
   always_comb begin
-    stage_move[STAGES-1] = stage_occupied[STAGES-1] & ~all_valid;
+    stage_move[STAGES-1] = stage_occupied[STAGES-1] & (~stage_fresh[STAGES-1] | ~all_valid);
     for (int s = STAGES - 2; s >= 0; s--) begin
       stage_move[s] = stage_occupied[s] & (~stage_occupied[s+1] | stage_move[s+1]);
     end
@@ -176,7 +220,7 @@ module ave_scatter
   always_comb begin
     map_due = 1'b0;
     for (int s = 0; s < STAGES; s++) begin
-      map_due = map_due | (stage_occupied[s] & (stage_age[s] == 2'd2));
+      map_due = map_due | (stage_occupied[s] & stage_fresh[s] & (stage_age[s] == 2'd2));
     end
   end
 
@@ -190,7 +234,7 @@ module ave_scatter
       stage_map_source[s] = (stage_move[s-1] && stage_age[s-1] == 2'd3) ? stage_map[s-1] : arriving_map;
       stage_data_load[s] = stage_full[s-1] & stage_move[s-1];
     end
-    stage_data_load[1] = (rsp_valid | held) & (~stage_occupied[1] | stage_move[1]);
+    stage_data_load[1] = stage_move[0];
   end
 
   // pipeline state
@@ -203,7 +247,7 @@ module ave_scatter
   end
 
   always_ff @(posedge clk) begin
-    if (fresh) begin
+    if (rsp_valid) begin
       held_age <= 2'd1;
     end else if (held_age != 2'd3) begin
       held_age <= held_age + 2'd1;
@@ -230,6 +274,18 @@ module ave_scatter
 
     always_ff @(posedge data_clk) begin
       stage_data[s] <= stage_data[s-1];
+    end
+  end
+
+  // tag check of each stage
+  always_ff @(posedge clk) begin
+    if (stage_move[0]) begin
+      stage_fresh[1] <= held ? held_fresh : outstanding;
+    end
+    for (int s = 2; s < STAGES; s++) begin
+      if (stage_move[s-1]) begin
+        stage_fresh[s] <= stage_fresh[s-1];
+      end
     end
   end
 
@@ -270,19 +326,40 @@ module ave_scatter
     end
   end
 
-  // lowest free entry
+  // Keep the lowest free entry in flops, taken from the next entry state,
+  // since the allocate signal fans out to the whole entry.
   always_comb begin
-    entry_target = '0;
+    target_next = '0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (!entry_valid[e]) begin
-        entry_target = '0;
-        entry_target[e] = 1'b1;
+      if (!entry_valid_next[e]) begin
+        target_next = '0;
+        target_next[e] = 1'b1;
       end
     end
   end
 
-  assign entry_alloc = entry_target & {ENTRIES{stage_move[STAGES-1]}};
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_target <= ENTRIES'(1);
+    end else begin
+      entry_target <= target_next;
+    end
+  end
+
+  assign entry_alloc = entry_target & {ENTRIES{stage_move[STAGES-1] & stage_fresh[STAGES-1]}};
   assign entry_map_source = (stage_age[STAGES-1] == 2'd3) ? stage_map[STAGES-1] : arriving_map;
+
+  assign alloc_lanes = lane_mask(entry_map_source.count);
+
+  // A new entry finds its head lanes in its first cycle, from its own
+  // flops, and starts to steer in its second.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_new <= '0;
+    end else begin
+      entry_new <= entry_alloc;
+    end
+  end
 
   // entry storage
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
@@ -290,6 +367,7 @@ module ave_scatter
     logic [LANES-1:0][63:0] data;
     logic [SLOT_W-1:0]      slot;
     lane_index_t            index;
+    logic [BANKS-1:0][LANES-1:0] bank_lanes;
 
     ave_clock_gate u_entry_gate (
       .clk       (clk),
@@ -302,11 +380,17 @@ module ave_scatter
       data <= stage_data[STAGES-1];
       slot <= entry_map_source.slot;
       index <= entry_map_source.index;
+      for (int b = 0; b < BANKS; b++) begin
+        for (int j = 0; j < LANES; j++) begin
+          bank_lanes[b][j] <= entry_map_source.index[j][2:0] == 3'(b);
+        end
+      end
     end
 
     assign entry_data[e] = data;
     assign entry_slot[e] = slot;
     assign entry_index[e] = index;
+    assign entry_bank_lanes[e] = bank_lanes;
   end
 
   // age order, each new entry younger than all others
@@ -323,42 +407,46 @@ module ave_scatter
     end
   end
 
-  // requests per bank
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      for (int b = 0; b < BANKS; b++) begin
-        for (int j = 0; j < LANES; j++) begin
-          lane_request[e][b][j] = entry_pending[e][j] & (entry_index[e][j][2:0] == 3'(b));
-        end
-      end
-    end
-  end
-
-  // lowest lane of each entry per bank
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      for (int b = 0; b < BANKS; b++) begin
-        logic seen;
-        seen = 1'b0;
-        for (int j = 0; j < LANES; j++) begin
-          lane_first[e][b][j] = lane_request[e][b][j] & ~seen;
-          seen = seen | lane_request[e][b][j];
-        end
-        entry_request[e][b] = seen;
-      end
-    end
-  end
-
   // Lanes of the batch that the result unit is reading go first, so its next
   // line is not held behind other batches. The match is registered to keep
-  // the result unit's slot pick and the compare off the steering path.
+  // the compare off the steering path.
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       entry_read[e] <= (entry_alloc[e] ? entry_map_source.slot : entry_slot[e]) == line_busy_slot;
     end
   end
 
-  // oldest entry per bank
+  // Each entry keeps, per bank, its lowest pending lane (head) in flops, so
+  // the arbitration starts from registers and the lane select of the
+  // crossbar is a register. The lane behind the head (second) is ready for
+  // the cycle in which the head is written. A new entry has no head yet, so
+  // its second is its first lane.
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        entry_second[e][b] = lowest_lane(entry_pending[e] & entry_bank_lanes[e][b] & ~entry_head[e][b]);
+      end
+    end
+  end
+
+  // Grants of this cycle. A line read takes the banks, so it holds them.
+  assign entry_grant = entry_wins & {(ENTRIES * BANKS){~ret_rd_valid}};
+
+  // next request of each entry and bank, a free entry keeping none
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        request_kept[e][b] = (entry_grant[e][b] | entry_new[e]) ? |entry_second[e][b] : entry_request[e][b];
+        request_next[e][b] = ~entry_alloc[e] & request_kept[e][b];
+      end
+    end
+  end
+
+  // Arbitrate for the next cycle, so the crossbar selects come from flops.
+  // The oldest entry wins a bank, the read batch first. A new entry starts
+  // to steer in its second cycle, which keeps the map entry off this path.
+  // The result unit registers its pick, so the line 0 read of a batch still
+  // comes after the old values of its last response are written.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       for (int b = 0; b < BANKS; b++) begin
@@ -366,10 +454,34 @@ module ave_scatter
         blocked = 1'b0;
         for (int f = 0; f < ENTRIES; f++) begin
           if (f != e) begin
-            blocked = blocked | (entry_request[f][b] & ((entry_read[f] & ~entry_read[e]) | ((entry_read[f] == entry_read[e]) & entry_older[f][e])));
+            blocked = blocked | (request_kept[f][b] & ((entry_read[f] & ~entry_read[e]) | ((entry_read[f] == entry_read[e]) & entry_older[f][e])));
           end
         end
-        entry_wins[e][b] = entry_request[e][b] & ~blocked;
+        wins_next[e][b] = ~entry_alloc[e] & request_kept[e][b] & ~blocked;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_request <= '0;
+      entry_wins <= '0;
+    end else begin
+      entry_request <= request_next;
+      entry_wins <= wins_next;
+    end
+  end
+
+  // head lane of each entry and bank
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        head_data[e][b] = '0;
+        head_line[e][b] = '0;
+        for (int j = 0; j < LANES; j++) begin
+          head_data[e][b] = head_data[e][b] | (entry_data[e][j] & {64{entry_head[e][b][j]}});
+          head_line[e][b] = head_line[e][b] | (entry_index[e][j][4:3] & {2{entry_head[e][b][j]}});
+        end
       end
     end
   end
@@ -377,51 +489,37 @@ module ave_scatter
   // crossbar to the bank input registers
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_request[b] = 1'b0;
+      ret_wr_valid[b] = 1'b0;
       ret_wr_row[b] = '0;
       ret_wr_data[b] = '0;
       for (int e = 0; e < ENTRIES; e++) begin
-        bank_request[b] = bank_request[b] | entry_request[e][b];
-        ret_wr_row[b][ROW_W-1:2] = ret_wr_row[b][ROW_W-1:2] | (entry_slot[e] & {SLOT_W{entry_wins[e][b]}});
-        for (int j = 0; j < LANES; j++) begin
-          ret_wr_row[b][1:0] = ret_wr_row[b][1:0] | (entry_index[e][j][4:3] & {2{entry_wins[e][b] & lane_first[e][b][j]}});
-          ret_wr_data[b] = ret_wr_data[b] | (entry_data[e][j] & {64{entry_wins[e][b] & lane_first[e][b][j]}});
-        end
+        ret_wr_valid[b] = ret_wr_valid[b] | entry_wins[e][b];
+        ret_wr_row[b] = ret_wr_row[b] | ({entry_slot[e], head_line[e][b]} & {ROW_W{entry_wins[e][b]}});
+        ret_wr_data[b] = ret_wr_data[b] | (head_data[e][b] & {64{entry_wins[e][b]}});
+      end
+      // line reads take every bank, so all writes wait for them
+      ret_wr_valid[b] = ret_wr_valid[b] & ~ret_rd_valid;
+    end
+  end
+
+  // lanes granted this cycle, and entries left with no pending lane
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_done[e] = ~entry_new[e];
+      lane_granted[e] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        lane_granted[e] = lane_granted[e] | (entry_head[e][b] & {LANES{entry_grant[e][b]}});
+        entry_done[e] = entry_done[e] & (entry_wins[e][b] ? ~(|entry_second[e][b]) : ~entry_request[e][b]);
       end
     end
   end
 
-  // line reads take every bank, so all writes wait for them
-  assign ret_wr_valid = bank_request & {BANKS{~ret_rd_valid}};
-
-  // lanes granted this cycle
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      for (int j = 0; j < LANES; j++) begin
-        lane_granted[e][j] = 1'b0;
-        for (int b = 0; b < BANKS; b++) begin
-          lane_granted[e][j] = lane_granted[e][j] | (entry_wins[e][b] & lane_first[e][b][j]);
-        end
-      end
-    end
-  end
-
-  // Entry state next is formed for both values of ret_rd_valid and selected
-  // last, since that input arrives late from the result unit.
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      entry_left[e] = entry_pending[e] & ~lane_granted[e];
-      entry_done[e] = entry_left[e] == '0;
-      entry_valid_if_read[e] = entry_valid[e] | entry_alloc[e];
-      entry_valid_next[e] = (entry_valid[e] & ~entry_done[e]) | entry_alloc[e];
-    end
-  end
+  // entry state, held while a line read takes the banks
+  assign entry_valid_next = (entry_valid & ~(entry_done & {ENTRIES{~ret_rd_valid}})) | entry_alloc;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_valid <= '0;
-    end else if (ret_rd_valid) begin
-      entry_valid <= entry_valid_if_read;
     end else begin
       entry_valid <= entry_valid_next;
     end
@@ -432,17 +530,32 @@ module ave_scatter
       if (rst) begin
         entry_pending[e] <= '0;
       end else if (entry_alloc[e]) begin
-        entry_pending[e] <= lane_mask(entry_map_source.count);
-      end else if (!ret_rd_valid) begin
-        entry_pending[e] <= entry_left[e];
+        entry_pending[e] <= alloc_lanes;
+      end else begin
+        entry_pending[e] <= entry_pending[e] & ~lane_granted[e];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (entry_alloc[e]) begin
+          entry_head[e][b] <= '0;
+        end else if (entry_grant[e][b] || entry_new[e]) begin
+          entry_head[e][b] <= entry_second[e][b];
+        end
       end
     end
   end
 
   // Ready is kept only while the input register is sure to move on at the
-  // next edge, counting a capture whenever ready is high.
+  // next edge, counting a capture whenever ready is high. Both outcomes of
+  // ret_rd_valid are formed and selected last, since it arrives late.
   assign input_next = stage_full_next[0] | s_rsp_ready;
-  assign ready_next = ~(input_next & (&stage_full_next[STAGES-1:1]) & (ret_rd_valid ? (&entry_valid_if_read) : (&entry_valid_next)));
+  assign entries_full_if_read = &(entry_valid | entry_alloc);
+  assign entries_full = &((entry_valid & ~entry_done) | entry_alloc);
+  assign ready_next = ~(input_next & (&stage_full_next[STAGES-1:1]) & (ret_rd_valid ? entries_full_if_read : entries_full));
 
   // staged lanes of the line that the result unit asks for
   always_comb begin
@@ -450,18 +563,25 @@ module ave_scatter
       entry_lines[e] = lane_lines(entry_pending[e], entry_index[e]);
     end
     for (int s = 0; s < STAGES; s++) begin
-      stage_lines[s] = lane_lines(lane_mask(stage_map[s].count) & {LANES{stage_full[s] & (stage_age[s] == 2'd3)}}, stage_map[s].index);
+      stage_lines[s] = lane_lines(lane_mask(stage_map[s].count) & {LANES{stage_full[s] & stage_fresh[s] & (stage_age[s] == 2'd3)}}, stage_map[s].index);
     end
   end
 
+  // Register the busy lines of the result unit's slot. A lane written in
+  // this cycle still counts in the next, which can only delay a read. Lanes
+  // whose map is still arriving belong to batches that are not complete yet.
   always_comb begin
-    line_busy = 1'b0;
+    busy_next = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      line_busy = line_busy | ((entry_slot[e] == line_busy_slot) & entry_lines[e][line_busy_line]);
+      busy_next = busy_next | (entry_lines[e] & {4{entry_slot[e] == line_busy_slot}});
     end
     for (int s = 0; s < STAGES; s++) begin
-      line_busy = line_busy | ((stage_map[s].slot == line_busy_slot) & stage_lines[s][line_busy_line]);
+      busy_next = busy_next | (stage_lines[s] & {4{stage_map[s].slot == line_busy_slot}});
     end
+  end
+
+  always_ff @(posedge clk) begin
+    line_busy <= busy_next;
   end
 
 endmodule

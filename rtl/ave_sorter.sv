@@ -104,11 +104,38 @@ module ave_sorter
     element_word.operand = operand;
   endfunction
 
-  // input register
+  // input entries
+  // verilator lint_off UNUSEDSIGNAL
   beat_t beat_q;
+  // verilator lint_on UNUSEDSIGNAL
+  logic  [1:0][15:0] last_dest;
+  logic  [1:0]       last_valid;
+  logic              last_first;
+  logic              last_last;
+  logic              last_cut;
+  logic              last_kind;
+  logic  [15:0]      last_tag;
+  logic  [11:0]      last_cmd;
+  logic  [1:0][15:0] next_dest;
   logic  beat_q_valid;
+  logic  spare_valid;
+  logic  read_index;
+  logic  write_index;
+  logic  ready_q;
+  logic  take_beat;
+  logic  head_load;
   logic  first_done;
   logic  beat_done;
+
+  // head control, tag and command copy
+  logic  head_valid0;
+  logic  head_valid1;
+  logic  head_first;
+  logic  head_last;
+  logic  head_cut;
+  logic  head_kind;
+  logic  [15:0] head_tag;
+  logic  [11:0] head_cmd;
 
   // batch state
   logic              batch_open;
@@ -147,8 +174,10 @@ module ave_sorter
   logic [SLOT_W-1:0]                        snap_slot [SNAPSHOTS];
 
   // element steps
+  // verilator lint_off UNUSEDSIGNAL
   element_t           element0;
   element_t           element1;
+  // verilator lint_on UNUSEDSIGNAL
   logic [INDEX_W-1:0] index0;
   logic [INDEX_W-1:0] index1;
   logic               batch_beat;
@@ -201,65 +230,70 @@ module ave_sorter
   assign index1 = {beat_count, 1'b1};
 
   // configuration beats
-  assign cmd_valid = beat_q_valid & beat_q.kind;
-  assign cmd = beat_q.element[0].operand[11:0];
-  assign cmd_tag = beat_q.batch_tag;
+  assign cmd_valid = beat_q_valid & head_kind;
+  assign cmd = head_cmd;
+  assign cmd_tag = head_tag;
 
   // batch beat gating
-  assign batch_beat = beat_q_valid & ~beat_q.kind;
-  assign need_slot = beat_q.first & ~batch_open;
+  assign batch_beat = beat_q_valid & ~head_kind;
+  assign need_slot = head_first & ~batch_open;
   assign go = batch_beat & ~snap_full & (~need_slot | slot_available);
   assign current_slot = batch_open ? batch_slot : slot_free;
 
-  // The destinations of a beat are compared with the builders one cycle
-  // before the beat is stepped, against the builders of that cycle. A
-  // builder opened in between is matched against the element that opened it.
+  // The destinations of the next head are compared with the builders one
+  // cycle before it is stepped, so a hit needs only the open bit. The compare
+  // is made for the head that stays and for the beat that replaces it, and a
+  // builder opened in this step is matched against the element that opened it.
   builder_mask_t match0_q;
   builder_mask_t match1_q;
-  builder_mask_t opened0_q;
-  builder_mask_t opened1_q;
-  logic          same0_as0_q;
-  logic          same0_as1_q;
-  logic          same1_as0_q;
-  logic          same1_as1_q;
+  builder_mask_t opened0;
+  builder_mask_t opened1;
   logic          same_pair_q;
-  logic          take_beat;
+  logic          next0_as0;
+  logic          next0_as1;
+  logic          next1_as0;
+  logic          next1_as1;
 
-  assign take_beat = beat_valid & beat_ready;
+  assign opened0 = take0 & ~hit0;
+  assign opened1 = take1 & ~take0 & ~hit1;
+  assign next0_as0 = next_dest[0] == element0.dest;
+  assign next0_as1 = next_dest[0] == element1.dest;
+  assign next1_as0 = next_dest[1] == element0.dest;
+  assign next1_as1 = next_dest[1] == element1.dest;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < BUILDERS; k++) begin
-      match0_q[k] <= take_beat ? builder_dest[k] == beat.element[0].dest : hit0[k];
-      match1_q[k] <= take_beat ? builder_dest[k] == beat.element[1].dest : hit1[k];
+      logic next0;
+      logic next1;
+      logic stay0;
+      logic stay1;
+      if (opened0[k]) begin
+        next0 = next0_as0;
+        next1 = next1_as0;
+        stay0 = 1'b1;
+        stay1 = same_pair_q;
+      end else if (opened1[k]) begin
+        next0 = next0_as1;
+        next1 = next1_as1;
+        stay0 = same_pair_q;
+        stay1 = 1'b1;
+      end else begin
+        next0 = builder_dest[k] == next_dest[0];
+        next1 = builder_dest[k] == next_dest[1];
+        stay0 = match0_q[k];
+        stay1 = match1_q[k];
+      end
+      match0_q[k] <= head_load ? next0 : stay0;
+      match1_q[k] <= head_load ? next1 : stay1;
     end
-    same0_as0_q <= take_beat ? beat.element[0].dest == element0.dest : 1'b1;
-    same0_as1_q <= take_beat ? beat.element[0].dest == element1.dest : same_pair_q;
-    same1_as0_q <= take_beat ? beat.element[1].dest == element0.dest : same_pair_q;
-    same1_as1_q <= take_beat ? beat.element[1].dest == element1.dest : 1'b1;
-    same_pair_q <= take_beat ? beat.element[0].dest == beat.element[1].dest : same_pair_q;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      opened0_q <= '0;
-      opened1_q <= '0;
-    end else begin
-      opened0_q <= take0 & {BUILDERS{~any_hit0}};
-      opened1_q <= take1 & {BUILDERS{~join1}};
-    end
+    if (head_load) same_pair_q <= next_dest[0] == next_dest[1];
   end
 
   // match both destinations against the open builders
   always_comb begin
     for (int k = 0; k < BUILDERS; k++) begin
-      if (opened0_q[k]) hit0[k] = open[k] & same0_as0_q;
-      else if (opened1_q[k]) hit0[k] = open[k] & same0_as1_q;
-      else hit0[k] = open[k] & match0_q[k];
-      if (opened0_q[k]) hit1[k] = open[k] & same1_as0_q;
-      else if (opened1_q[k]) hit1[k] = open[k] & same1_as1_q;
-      else hit1[k] = open[k] & match1_q[k];
-      limit_minus_one[k] = builder_count[k] == limit - 4'd1;
-      limit_minus_two[k] = builder_count[k] == limit - 4'd2;
+      hit0[k] = open[k] & match0_q[k];
+      hit1[k] = open[k] & match1_q[k];
     end
   end
 
@@ -285,7 +319,7 @@ module ave_sorter
   end
 
   // step element 0
-  assign act0 = go & element0.valid & ~first_done;
+  assign act0 = go & head_valid0 & ~first_done;
   assign evict0 = act0 & ~any_hit0 & count_full;
   assign do0 = act0 & ~evict0;
   assign opens0 = do0 & ~any_hit0;
@@ -298,7 +332,7 @@ module ave_sorter
   // Element 1 then waits one cycle with element 0 marked done.
   assign same_dest = do0 & same_pair_q;
   assign join1 = same_dest ? ~close0 : any_hit1;
-  assign act1 = go & element1.valid & ~evict0;
+  assign act1 = go & head_valid1 & ~evict0;
 
   always_comb begin
     if (opens0 & ~close0) full1 = count_almost_full;
@@ -329,11 +363,10 @@ module ave_sorter
   // the first beat of a new packet cannot join it.
   assign evict = evict0 | evict1;
   assign consume = go & ~evict0 & ~stall1;
-  assign beat_done = beat_q.kind ? cmd_ready : consume;
+  assign beat_done = head_kind ? cmd_ready : consume;
   assign host_active = host_reset | host_hold;
   assign host_close = host_active & ~beat_q_valid & batch_open & ~snap_full;
-  assign batch_end = (consume & beat_q.last) | host_close;
-  assign beat_ready = ~host_active & (~beat_q_valid | beat_done);
+  assign batch_end = (consume & head_last) | host_close;
 
   // builder updates and closes
   always_comb begin
@@ -350,33 +383,68 @@ module ave_sorter
   assign push = |close_first | |close_second | |close_last;
 
   // The count and the element positions are decoded from the registered
-  // count, so the late element steps only select among them.
+  // count, so the late element steps only select among them. A builder that
+  // an element takes was hit by it exactly when the element joins, so the
+  // builder's own hit bits stand in for any_hit0 and join1 here, which keeps
+  // those two off several hundred loads.
   logic [3:0] count_next [BUILDERS];
   logic [7:0] write0 [BUILDERS];
   logic [7:0] write1 [BUILDERS];
 
   always_comb begin
     for (int k = 0; k < BUILDERS; k++) begin
-      if (take0[k] & take1[k]) count_next[k] = any_hit0 ? builder_count[k] + 4'd2 : 4'd2;
-      else if (take0[k]) count_next[k] = any_hit0 ? builder_count[k] + 4'd1 : 4'd1;
-      else count_next[k] = join1 ? builder_count[k] + 4'd1 : 4'd1;
+      if (take0[k] & take1[k]) count_next[k] = hit0[k] ? builder_count[k] + 4'd2 : 4'd2;
+      else if (take0[k]) count_next[k] = hit0[k] ? builder_count[k] + 4'd1 : 4'd1;
+      else count_next[k] = hit1[k] ? builder_count[k] + 4'd1 : 4'd1;
       for (int n = 0; n < 8; n++) begin
         logic at_count;
         logic after_count;
         at_count = builder_count[k] == 4'(n);
         after_count = builder_count[k] + 4'd1 == 4'(n);
-        write0[k][n] = take0[k] & (any_hit0 ? at_count : n == 0);
-        if (!join1) write1[k][n] = take1[k] & (n == 0);
-        else if (take0[k]) write1[k][n] = take1[k] & (any_hit0 ? after_count : n == 1);
-        else write1[k][n] = take1[k] & at_count;
+        write0[k][n] = take0[k] & (hit0[k] ? at_count : n == 0);
+        if (take0[k]) write1[k][n] = take1[k] & (hit0[k] ? after_count : n == 1);
+        else write1[k][n] = take1[k] & (hit1[k] ? at_count : n == 0);
+      end
+    end
+  end
+
+  // The flags for one and two elements short of the limit are registered with
+  // the count, which keeps the limit compare out of the close decisions. The
+  // limit only changes on a configuration beat, when no builder is open.
+  builder_mask_t short_three;
+  builder_mask_t short_four;
+  logic          limit_three;
+  logic          limit_four;
+
+  assign limit_three = limit == 4'd3;
+  assign limit_four = limit == 4'd4;
+
+  always_comb begin
+    for (int k = 0; k < BUILDERS; k++) begin
+      short_three[k] = builder_count[k] + 4'd3 == limit;
+      short_four[k] = builder_count[k] + 4'd4 == limit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < BUILDERS; k++) begin
+      if (take0[k] & take1[k]) begin
+        limit_minus_one[k] <= hit0[k] ? short_three[k] : limit_three;
+        limit_minus_two[k] <= hit0[k] ? short_four[k] : limit_four;
+      end else if (take0[k]) begin
+        limit_minus_one[k] <= hit0[k] ? limit_minus_two[k] : limit_two;
+        limit_minus_two[k] <= hit0[k] ? short_three[k] : limit_three;
+      end else if (take1[k]) begin
+        limit_minus_one[k] <= hit1[k] ? limit_minus_two[k] : limit_two;
+        limit_minus_two[k] <= hit1[k] ? short_three[k] : limit_three;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < BUILDERS; k++) begin
-      if (take0[k] & ~any_hit0) builder_dest[k] <= element0.dest;
-      else if (take1[k] & ~join1) builder_dest[k] <= element1.dest;
+      if (opened0[k]) builder_dest[k] <= element0.dest;
+      else if (opened1[k]) builder_dest[k] <= element1.dest;
       if (take0[k] | take1[k]) builder_count[k] <= count_next[k];
       for (int n = 0; n < 8; n++) begin
         if (write0[k][n]) builder_index[k][n] <= index0;
@@ -396,19 +464,86 @@ module ave_sorter
     end
   end
 
-  // input register
+  // Two entries behind a registered ready keep the late step decision off the
+  // FIFO and off the entry enables. The head is entry read_index and the
+  // spare the other one, and a beat is written at write_index.
+  beat_t entry [2];
+
+  assign beat_ready = ready_q & ~host_active;
+  assign take_beat = beat_valid & beat_ready;
+  assign head_load = ~beat_q_valid | beat_done;
+  assign beat_q = entry[read_index];
+
+  // The spare entry always holds the last beat taken, so the fields that the
+  // next step needs early are kept in their own register, which is loaded on
+  // every take and needs no read_index select.
   always_ff @(posedge clk) begin
-    if (beat_valid & beat_ready) beat_q <= beat;
+    if (take_beat) begin
+      last_dest <= {beat.element[1].dest, beat.element[0].dest};
+      last_valid <= {beat.element[1].valid, beat.element[0].valid};
+      last_first <= beat.first;
+      last_last <= beat.last;
+      last_cut <= beat.cut;
+      last_kind <= beat.kind;
+      last_tag <= beat.batch_tag;
+      last_cmd <= beat.element[0].operand[11:0];
+    end
+  end
+
+  assign next_dest = spare_valid ? last_dest : {beat.element[1].dest, beat.element[0].dest};
+
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic  entry_clk;
+    beat_t entry_q;
+
+    ave_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (take_beat & (write_index == 1'(e))),
+      .test_en   (test_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= beat;
+    end
+
+    assign entry[e] = entry_q;
+  end
+
+  // load the head control bits with the head
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_valid0 <= spare_valid ? last_valid[0] : beat.element[0].valid;
+      head_valid1 <= spare_valid ? last_valid[1] : beat.element[1].valid;
+      head_first <= spare_valid ? last_first : beat.first;
+      head_last <= spare_valid ? last_last : beat.last;
+      head_cut <= spare_valid ? last_cut : beat.cut;
+      head_kind <= spare_valid ? last_kind : beat.kind;
+      head_tag <= spare_valid ? last_tag : beat.batch_tag;
+      head_cmd <= spare_valid ? last_cmd : beat.element[0].operand[11:0];
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       beat_q_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      read_index <= 1'b0;
+      write_index <= 1'b0;
+      ready_q <= 1'b0;
       first_done <= 1'b0;
       host_hold <= 1'b0;
     end else begin
-      if (beat_valid & beat_ready) beat_q_valid <= 1'b1;
-      else if (beat_done) beat_q_valid <= 1'b0;
+      if (head_load) begin
+        beat_q_valid <= spare_valid | take_beat;
+        spare_valid <= spare_valid & take_beat;
+        ready_q <= ~(spare_valid & take_beat);
+      end else begin
+        spare_valid <= spare_valid | take_beat;
+        ready_q <= ~(spare_valid | take_beat);
+      end
+      if (beat_q_valid & beat_done) read_index <= ~read_index;
+      if (take_beat) write_index <= ~write_index;
       if (consume) first_done <= 1'b0;
       else if (do0) first_done <= 1'b1;
       host_hold <= host_reset | (host_hold & (beat_q_valid | batch_open));
@@ -427,7 +562,7 @@ module ave_sorter
       if (batch_end) beat_count <= '0;
       else if (consume) beat_count <= beat_count + 4'd1;
       if (batch_end) batch_size <= '0;
-      else if (consume) batch_size <= batch_size + 6'(element0.valid) + 6'(element1.valid);
+      else if (consume) batch_size <= batch_size + 6'(head_valid0) + 6'(head_valid1);
     end
   end
 
@@ -435,29 +570,53 @@ module ave_sorter
     if (slot_alloc) batch_slot <= slot_free;
   end
 
-  // batch table events
-  assign slot_alloc = go & need_slot;
-  assign alloc_tag = beat_q.batch_tag;
-  assign update_valid = consume;
-  assign update_slot = current_slot;
-  assign update_beat = beat_count;
-  assign update_valid_bits = {element1.valid, element0.valid};
-  assign close_valid = batch_end;
-  assign close_slot = current_slot;
-  assign close_beats = host_close ? {1'b0, beat_count} : {1'b0, beat_count} + 5'd1;
-  assign close_size = host_close ? batch_size : batch_size + 6'(element0.valid) + 6'(element1.valid);
+  // batch table allocation
+  assign slot_alloc = batch_beat & ~snap_full & need_slot & slot_available;
+  assign alloc_tag = head_tag;
+
+  // Updates, closes and status events leave through registers, which keeps the
+  // late step decision inside the sorter. A command that follows the beat
+  // reaches the configuration no earlier than the registered event.
+  logic [5:0] end_size;
+  logic [1:0] end_kind;
+
+  assign end_size = host_close ? batch_size : batch_size + 6'(head_valid0) + 6'(head_valid1);
 
   always_comb begin
-    if (host_close) close_kind = KIND_HOST_RESET;
-    else if (beat_q.cut) close_kind = KIND_CUT;
-    else close_kind = KIND_RESULT;
+    if (host_close) end_kind = KIND_HOST_RESET;
+    else if (head_cut) end_kind = KIND_CUT;
+    else end_kind = KIND_RESULT;
   end
 
-  assign ev_batch_started = slot_alloc;
-  assign ev_batch_host_reset = host_close;
-  assign ev_batch_cut = consume & beat_q.last & beat_q.cut;
-  assign ev_batch_empty = batch_end & (close_size == 6'd0);
-  assign ev_builder_evicted = evict;
+  always_ff @(posedge clk) begin
+    update_slot <= current_slot;
+    update_beat <= beat_count;
+    update_valid_bits <= {head_valid1, head_valid0};
+    close_slot <= current_slot;
+    close_kind <= end_kind;
+    close_beats <= host_close ? {1'b0, beat_count} : {1'b0, beat_count} + 5'd1;
+    close_size <= end_size;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      update_valid <= 1'b0;
+      close_valid <= 1'b0;
+      ev_batch_started <= 1'b0;
+      ev_batch_host_reset <= 1'b0;
+      ev_batch_cut <= 1'b0;
+      ev_batch_empty <= 1'b0;
+      ev_builder_evicted <= 1'b0;
+    end else begin
+      update_valid <= consume;
+      close_valid <= batch_end;
+      ev_batch_started <= slot_alloc;
+      ev_batch_host_reset <= host_close;
+      ev_batch_cut <= consume & head_last & head_cut;
+      ev_batch_empty <= batch_end & (end_size == 6'd0);
+      ev_builder_evicted <= evict;
+    end
+  end
 
   // Element 0 of a beat always lands in an even bank and element 1 in the
   // odd bank above it, so one data register serves each parity.
@@ -579,9 +738,19 @@ module ave_sorter
     end
   end
 
-  assign pick = entry_pick[snap_rd];
-  assign entry_last = entry_single[snap_rd];
-  assign desc_next = entry_desc[snap_rd];
+  // select the head entry with a one-hot copy of snap_rd
+  logic [SNAPSHOTS-1:0] read_select;
+
+  always_comb begin
+    pick = '0;
+    entry_last = 1'b0;
+    desc_next = '0;
+    for (int e = 0; e < SNAPSHOTS; e++) begin
+      pick = pick | (entry_pick[e] & {BUILDERS{read_select[e]}});
+      entry_last = entry_last | (entry_single[e] & read_select[e]);
+      desc_next = desc_next | (entry_desc[e] & {$bits(descriptor_t){read_select[e]}});
+    end
+  end
   assign desc_load = (snap_count != 3'd0) & (~desc_valid | desc_ready);
 
   always_ff @(posedge clk) begin
@@ -593,15 +762,29 @@ module ave_sorter
       desc_valid <= 1'b0;
       snap_wr <= '0;
       snap_rd <= '0;
+      read_select <= SNAPSHOTS'(1);
       snap_count <= '0;
       head_done <= '0;
     end else begin
       if (~desc_valid | desc_ready) desc_valid <= snap_count != 3'd0;
       if (push_q) snap_wr <= (snap_wr == 2'(SNAPSHOTS - 1)) ? 2'd0 : snap_wr + 2'd1;
-      if (desc_load & entry_last) snap_rd <= (snap_rd == 2'(SNAPSHOTS - 1)) ? 2'd0 : snap_rd + 2'd1;
+      if (desc_load & entry_last) begin
+        snap_rd <= (snap_rd == 2'(SNAPSHOTS - 1)) ? 2'd0 : snap_rd + 2'd1;
+        read_select <= {read_select[SNAPSHOTS-2:0], read_select[SNAPSHOTS-1]};
+      end
       snap_count <= snap_count + 3'(push_q) - 3'(desc_load & entry_last);
       if (desc_load) head_done <= entry_last ? '0 : head_done | pick;
     end
+  end
+
+  // the one-hot snapshot select follows snap_rd
+  assert property (@(posedge clk) disable iff (rst) snap_count == '0 || read_select == SNAPSHOTS'(1) << snap_rd);
+
+  // the registered limit flags match the counts of open builders
+  for (genvar k = 0; k < BUILDERS; k++) begin : g_check
+    assert property (@(posedge clk) disable iff (rst)
+      !open[k] || (limit_minus_one[k] == (builder_count[k] + 4'd1 == limit) &&
+                   limit_minus_two[k] == (builder_count[k] + 4'd2 == limit)));
   end
 
 endmodule

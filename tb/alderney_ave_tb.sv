@@ -107,8 +107,8 @@ module alderney_ave_tb;
   logic core_rst_n = 1'b0;
   logic host_rst_n = 1'b0;
   logic scan_en = 1'b0;
-  logic [31:0] scan_in = '0;
-  logic [31:0] scan_out;
+  logic [ave_pkg::SCAN_CHAINS-1:0] scan_in = '0;
+  logic [ave_pkg::SCAN_CHAINS-1:0] scan_out;
   logic [255:0] s_req_tdata = '0;
   logic [159:0] s_req_tuser = '0;
   logic s_req_tvalid = 1'b0;
@@ -1348,14 +1348,13 @@ module alderney_ave_tb;
           fail("s_rsp_ready not 0 during core reset");
       end
       if (reset_done && core_rst_n && host_rst_n) begin
+        // Check scan_out for unknowns only: on the final netlist it carries each chain's last flop.
         if ($isunknown({m_pkt_valid, m_res_valid, s_rsp_ready, scan_out}))
           fail("control output unknown after reset");
         if (m_pkt_valid === 1'b1 && $isunknown({m_pkt_data, m_pkt_keep, m_pkt_start, m_pkt_dest, m_pkt_tag, m_pkt_count}))
           fail("packet beat unknown");
         if (m_res_valid === 1'b1 && $isunknown({m_res_data, m_res_tag, m_res_line, m_res_last, m_res_kind}))
           fail("result line unknown");
-        if (scan_out !== '0)
-          fail("scan_out not 0");
       end
 
       // links are quiet early in a core reset, then ready for the release
