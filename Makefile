@@ -26,7 +26,14 @@ check-model:
 
 # Implementation
 -include flow/flow.mk
+-include flow/views.mk
 -include tests/signoff/checks.mk
+
+# Whole sign-off on the final layout, both modes
+SIGNOFF_THREADS ?= 8
+
+signoff: flow-gds
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS)
 
 # Continuous integration: function checks beside the flow through placement
 CI_SIGNOFF_THREADS ?= 6

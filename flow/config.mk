@@ -32,3 +32,6 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 include $(FLOW_DIR)/stages/synth.mk
 include $(FLOW_DIR)/stages/floorplan.mk
 include $(FLOW_DIR)/stages/place.mk
+include $(FLOW_DIR)/stages/cts.mk
+include $(FLOW_DIR)/stages/route.mk
+include $(FLOW_DIR)/stages/final.mk

@@ -27,8 +27,13 @@ endif
 TECH_INPUTS := flow/tech/make_tech.py $(KIT_DIR)/config.mk $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(KIT_DIR)/KLayout/asap7.lyt $(KIT_DIR)/setRC.tcl $(KIT_DIR)/openRoad/make_tracks.tcl
 SYNTH_INPUTS := design.json $(RTL_FILES) flow/config.mk flow/stages/synth.mk $(wildcard flow/synth/*.v)
-FLOORPLAN_INPUTS := flow/stages/floorplan.mk $(wildcard flow/sdc/*.sdc) $(wildcard flow/scripts/*.tcl)
-PLACE_INPUTS := flow/stages/place.mk
+FLOORPLAN_INPUTS := flow/stages/floorplan.mk $(wildcard flow/sdc/*.sdc) \
+	$(addprefix flow/scripts/,plan.tcl pins.tcl scan_swap.tcl macros.tcl channels.tcl pdn.tcl)
+PLACE_INPUTS := flow/stages/place.mk \
+	$(addprefix flow/scripts/,soften_channels.tcl post_global_place.tcl scan_stitch.tcl fanout_trees.tcl)
+CTS_INPUTS := flow/stages/cts.mk $(addprefix flow/scripts/,pre_cts.tcl post_cts.tcl)
+ROUTE_INPUTS := flow/stages/route.mk
+FINAL_INPUTS := flow/stages/final.mk
 
 # Stage keys
 # A key holds the hashes of its stage's inputs and of the key before it. It is rewritten
@@ -44,6 +49,9 @@ $(eval $(call stage_key,tech,,$(TECH_INPUTS)))
 $(eval $(call stage_key,synth,$(FLOW_STAMPS)/tech.key,$(SYNTH_INPUTS),$(FLOW_DONT_USE)))
 $(eval $(call stage_key,floorplan,$(FLOW_STAMPS)/synth.key,$(FLOORPLAN_INPUTS)))
 $(eval $(call stage_key,place,$(FLOW_STAMPS)/floorplan.key,$(PLACE_INPUTS)))
+$(eval $(call stage_key,cts,$(FLOW_STAMPS)/place.key,$(CTS_INPUTS)))
+$(eval $(call stage_key,route,$(FLOW_STAMPS)/cts.key,$(ROUTE_INPUTS)))
+$(eval $(call stage_key,final,$(FLOW_STAMPS)/route.key,$(FINAL_INPUTS)))
 
 .PHONY: flow_force
 flow_force:
@@ -65,10 +73,40 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.key $(FLOW_RESULTS)/1_
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place.key $(FLOW_RESULTS)/2_floorplan.odb
 	$(ORFS) do-place
 
-.PHONY: synth floorplan place
+# Clock tree, with timing repair after the constraints are read again
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.key $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) do-cts
+
+# Global routing with repair, then detailed routing and fill cells
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/route.key $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Metal fill, final report and extraction, GDS
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/final.key $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+.PHONY: synth floorplan place cts grt route final gds
 synth: flow-synth
 floorplan: flow-floorplan
 place: flow-place
+cts: flow-cts
+grt: flow-grt
+route: flow-route
+final: flow-final
+gds: flow-gds
+
+.PHONY: flow-cts flow-grt flow-route flow-final flow-gds
+flow-cts: $(FLOW_RESULTS)/4_cts.odb
+flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
+flow-route: $(FLOW_RESULTS)/5_route.odb
+flow-final: $(FLOW_RESULTS)/6_final.odb
+flow-gds: $(FLOW_RESULTS)/6_final.gds
 
 .PHONY: flow-tech flow-synth flow-floorplan flow-place flow-check flow-test flow-early flow-outline flow-clean flow-report flow-picture
 flow-tech: $(FLOW_TECH)/config.mk

@@ -11,4 +11,5 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/soften_channels.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_enable_tree.tcl
+# Stitch scan chains by location and build buffer trees for nets of many loads
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place.tcl

@@ -451,6 +451,39 @@ proc driver_root {net} {
     return [list none ""]
 }
 
+# The scan flop or the ports that a flop's output reaches through buffers
+proc chain_successor {net} {
+    set queue [list $net]
+    set ports {}
+    for {set depth 0} {$depth < 32 && [llength $queue]} {incr depth} {
+        set next_queue {}
+        foreach net $queue {
+            foreach bterm [$net getBTerms] {
+                lappend ports [$bterm getName]
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    return [list $inst $ports]
+                }
+                if {[regexp {^(BUF|HB)} $master]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next_queue [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set queue $next_queue
+    }
+    return [list "" $ports]
+}
+
 set bad_enable 0
 set tied 0
 set chained 0
@@ -475,7 +508,7 @@ expect {$bad_enable == 0} "scan enable of every scan flop comes from scan_en ($b
 if {![llength $chain_heads] && !$chained} {
     expect {$tied == [llength $scan_flops]} "chains not stitched yet: every scan input tied low ($tied of [llength $scan_flops])"
 } else {
-    # Trace each chain from its scan_in port to scan_out
+    # Trace each chain from its scan_in port to scan_out, through repair buffers
     set lengths {}
     set ends_ok 1
     foreach head $chain_heads {
@@ -485,15 +518,9 @@ if {![llength $chain_heads] && !$chained} {
         while {$flop ne ""} {
             incr length
             dict set seen [$flop getName] 1
-            set next ""
-            set out [[$flop findITerm QN] getNet]
-            foreach iterm [$out getITerms] {
-                if {[$iterm getMTerm] ne "" && [[$iterm getMTerm] getName] eq "SI"} {
-                    set next [$iterm getInst]
-                }
-            }
+            lassign [chain_successor [[$flop findITerm QN] getNet]] next ports
             if {$next eq "" || [dict exists $seen [$next getName]]} {
-                set ends_ok [expr {$ends_ok && [llength [$out getBTerms]] > 0}]
+                set ends_ok [expr {$ends_ok && [llength $ports] > 0}]
                 break
             }
             set flop $next

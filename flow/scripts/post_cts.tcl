@@ -1,0 +1,100 @@
+# After the clock tree
+
+set block [ord::get_db_block]
+
+proc instance_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Walk the tree from a root net and collect its leaf nets, the nets that clock registers
+proc tree_buffer {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[string match BUF* $master] || [string match INV* $master]}]
+}
+
+proc leaf_nets {root} {
+    set leaves {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[tree_buffer $inst]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend queue $output
+                }
+            } elseif {[string match SDF* [[$inst getMaster] getName]]} {
+                incr registers
+            }
+        }
+        if {$registers} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# Join each SRAM clock pin to the nearest register leaf of its own clock. Hung one level
+# higher, as planned, the SRAMs were clocked up to 350 ps before the registers that take
+# their data, since the tree's registers spread over 360 ps (run 5).
+set branches [dict create]
+foreach entry $::alderney_macro_clocks {
+    lassign $entry inst root
+    if {![dict exists $branches $root]} {
+        dict set branches $root [leaf_nets $root]
+        puts "post_cts: [llength [dict get $branches $root]] leaf nets under [$root getName]"
+    }
+    lassign [instance_center $inst] x y
+    set best NULL
+    set best_distance 0
+    foreach net [dict get $branches $root] {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        lassign [instance_center $driver] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq "NULL"} {
+        set best $root
+    }
+    [$inst findITerm clk] connect $best
+    puts "post_cts: [$inst getName] clocked from [$best getName], [expr {$best_distance / 1000.0}] um from its driver"
+}
+
+# Read the constraints again with propagated clocks, so that port budgets follow the tree
+set ::clock_tree_built 1
+source $::env(ALDERNEY_SDC)
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair setup and hold at both corners, with hold buffers limited to a tenth of the cells
+repair_timing_helper -max_buffer_percent 10
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -1,0 +1,18 @@
+# Before the clock tree
+
+# Estimate clock wires on M5 instead of the platform's average, which is nearly three times
+# M5's resistance.
+set_wire_rc -clock -layer M5
+
+# Take the SRAM clock pins off the clock before the tree is built
+set block [ord::get_db_block]
+set ::alderney_macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set iterm [$inst findITerm clk]
+    lappend ::alderney_macro_clocks [list $inst [$iterm getNet]]
+    $iterm disconnect
+}
+puts "pre_cts: [llength $::alderney_macro_clocks] SRAM clock pins taken off the clock"

@@ -1,0 +1,219 @@
+# Scan chain stitching
+
+# Stitch the scan flops by location after global placement, with separate chains for each
+# clock so that no lockup latch is needed. The chain list goes to scan_chains.txt for the
+# shift simulation.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chain_limit 800
+set row_pitch [expr {round(5.4 * $dbu)}]
+
+proc scan_port_count {block} {
+    set count 0
+    while {[$block findBTerm "scan_in\[$count\]"] ne "NULL"} {
+        incr count
+    }
+    return $count
+}
+
+# Walk back from a clock pin through buffers and clock gates to the clock port
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[string match BUF* $master] || [string match INV* $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Sort by clock
+set domains [dict create core_clk {} host_clk {}]
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set root [clock_root [$inst findITerm CLK]]
+    if {![dict exists $domains $root]} {
+        error "scan_stitch: [$inst getName] is clocked from '$root', not core_clk or host_clk"
+    }
+    dict lappend domains $root $inst
+}
+
+# Share the ports by flop count
+set ports [scan_port_count $block]
+set host_count [llength [dict get $domains host_clk]]
+set core_count [llength [dict get $domains core_clk]]
+set host_chains [expr {max(1, ($host_count + $chain_limit - 1) / $chain_limit)}]
+set core_chains [expr {$ports - $host_chains}]
+if {$core_chains < 1 || ($core_count + $core_chains - 1) / $core_chains > $chain_limit} {
+    error "scan_stitch: $ports scan ports cannot hold $core_count core_clk and $host_count host_clk flops in chains of at most $chain_limit"
+}
+puts "scan_stitch: $host_count host_clk flops in $host_chains chains, $core_count core_clk flops in $core_chains chains"
+
+# Cut each domain into vertical stripes and snake through each stripe in rows
+proc order_chains {flops chains row_pitch} {
+    set placed {}
+    foreach flop $flops {
+        lassign [center $flop] x y
+        lappend placed [list $flop $x $y]
+    }
+    set placed [lsort -integer -index 1 $placed]
+    set total [llength $placed]
+    set result {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set first [expr {$chain * $total / $chains}]
+        set last [expr {($chain + 1) * $total / $chains - 1}]
+        set keyed {}
+        foreach item [lrange $placed $first $last] {
+            lassign $item flop x y
+            set row [expr {$y / $row_pitch}]
+            lappend keyed [list $flop $row [expr {$row % 2 ? -$x : $x}]]
+        }
+        set keyed [lsort -integer -index 2 $keyed]
+        set keyed [lsort -integer -index 1 $keyed]
+        lappend result [lmap item $keyed { lindex $item 0 }]
+    }
+    return $result
+}
+
+# Keep a synchronizer's first stage off the end of a chain
+proc first_stage {inst} {
+    return [regexp {sync\.stage1(\[|\$)} [$inst getName]]
+}
+
+proc fix_tail {chain} {
+    set last [expr {[llength $chain] - 1}]
+    for {set index $last} {$index >= 0} {incr index -1} {
+        if {![first_stage [lindex $chain $index]]} {
+            set tail [lindex $chain $index]
+            set chain [lreplace $chain $index $index]
+            lappend chain $tail
+            return $chain
+        }
+    }
+    error "scan_stitch: a chain holds only synchronizer first stages"
+}
+
+proc output_net {block inst} {
+    set iterm [$inst findITerm QN]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# The net behind a port's input buffer, or the port's own net
+proc scan_source {block name} {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            return [[$inst findITerm Y] getNet]
+        }
+    }
+    return $net
+}
+
+# Drive a scan_out port from the chain's last flop, through its output buffer if it has one
+set ::scan_dead_nets {}
+proc drive_scan_out {block name source} {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                set input [$inst findITerm A]
+                lappend ::scan_dead_nets [$input getNet]
+                $input disconnect
+                $input connect $source
+                return
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                $iterm disconnect
+            }
+        }
+        lappend ::scan_dead_nets $net
+        $bterm disconnect
+    }
+    $bterm connect $source
+}
+
+# Stitch
+set chain_index 0
+set chain_file [open $::env(WORK_HOME)/scan_chains.txt w]
+puts $chain_file "# scan chains written by flow/scripts/scan_stitch.tcl: scan_in scan_out flops from scan_in to scan_out"
+foreach domain {host_clk core_clk} chains [list $host_chains $core_chains] {
+    foreach chain [order_chains [dict get $domains $domain] $chains $row_pitch] {
+        set chain [fix_tail $chain]
+        set source [scan_source $block "scan_in\[$chain_index\]"]
+        foreach flop $chain {
+            set si [$flop findITerm SI]
+            set old [$si getNet]
+            if {$old ne "NULL"} {
+                lappend ::scan_dead_nets $old
+            }
+            $si disconnect
+            $si connect $source
+            set source [output_net $block $flop]
+        }
+        drive_scan_out $block "scan_out\[$chain_index\]" $source
+        puts $chain_file "scan_in\[$chain_index\] scan_out\[$chain_index\] [join [lmap flop $chain { $flop getName }]]"
+        puts "scan_stitch: chain $chain_index on $domain, [llength $chain] flops"
+        incr chain_index
+    }
+}
+close $chain_file
+
+# Remove the tie cells that held the scan inputs and outputs low
+set removed 0
+foreach net [lsort -unique $::scan_dead_nets] {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] || [llength [$net getBTerms]]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match TIE* [[$inst getMaster] getName]]} {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+    odb::dbNet_destroy $net
+}
+puts "scan_stitch: $chain_index chains written to $::env(WORK_HOME)/scan_chains.txt, $removed tie cells removed"

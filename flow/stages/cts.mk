@@ -1,0 +1,20 @@
+# Clock tree settings
+
+# Build the register tree first and hang the SRAM clocks on it afterwards, on the register
+# leaf nearest to each macro.
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+
+# Port budgets count from the mean clock arrival, which exists only once the tree is built, so
+# the constraints are read again in POST_CTS_TCL before timing is repaired there.
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# CTS_ARGS replaces every other CTS_* setting, so all flags are given here
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+	-sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+	-buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L"
+
+# Repair the worst twentieth of the failing endpoints, without the slow last pass. With
+# thousands of endpoints failing, a full repair at 140,000 cells would take hours.
+export TNS_END_PERCENT = 5
+export SKIP_LAST_GASP = 1

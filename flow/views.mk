@@ -1,0 +1,83 @@
+# Hand-off views
+
+ifndef FLOW_RESULTS
+$(error views: include flow/flow.mk before flow/views.mk)
+endif
+
+VIEWS_DB ?= $(FLOW_RESULTS)/6_final.odb
+VIEWS_GDS ?= $(FLOW_RESULTS)/6_final.gds
+VIEWS_DIR := $(FLOW_WORK)/views
+VIEWS_CORNERS := slow fast
+VIEWS_MODES := func shift
+
+# The stage is the number in front of the database's name (3_place.odb is placed, without a tree).
+# A database named otherwise needs VIEWS_STAGE on the command line.
+VIEWS_STAGE ?= $(firstword $(subst _, ,$(notdir $(VIEWS_DB))))
+views_stage = $(or $(filter 1 2 3 4 5 6,$(VIEWS_STAGE)),$(error views: no stage number in $(notdir $(VIEWS_DB)), set VIEWS_STAGE))
+views_tree = $(if $(filter 4 5 6,$(views_stage)),1,0)
+views_routed = $(if $(filter 5 6,$(views_stage)),1,0)
+
+VIEWS_SPEF := $(addprefix $(VIEWS_DIR)/alderney_ave_,$(addsuffix .spef,$(VIEWS_CORNERS)))
+
+# Timing sessions read the extracted wires once the design is routed
+VIEWS_WIRES := $(if $(filter 5 6,$(VIEWS_STAGE)),$(VIEWS_SPEF))
+
+VIEWS_RUN = $(ORFS) run VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_DIR=$(VIEWS_DIR) \
+	VIEWS_TREE=$(views_tree) VIEWS_ROUTED=$(views_routed) VIEWS_CORNERS='$(VIEWS_CORNERS)'
+
+.PHONY: views views-gds views-lef views-netlist
+.PHONY: $(addprefix views-lib-,$(VIEWS_CORNERS)) $(addprefix views-spef-,$(VIEWS_CORNERS)) $(addprefix views-sdc-,$(VIEWS_MODES))
+
+views: views-gds views-lef views-netlist $(addprefix views-lib-,$(VIEWS_CORNERS)) \
+	$(addprefix views-spef-,$(VIEWS_CORNERS)) $(addprefix views-sdc-,$(VIEWS_MODES))
+
+views-gds: $(VIEWS_DIR)/alderney_ave.gds
+views-lef: $(VIEWS_DIR)/alderney_ave.lef
+views-netlist: $(VIEWS_DIR)/alderney_ave.v
+$(addprefix views-lib-,$(VIEWS_CORNERS)): views-lib-%: $(VIEWS_DIR)/alderney_ave_%.lib
+$(addprefix views-spef-,$(VIEWS_CORNERS)): views-spef-%: $(VIEWS_DIR)/alderney_ave_%.spef
+$(addprefix views-sdc-,$(VIEWS_MODES)): views-sdc-%: $(VIEWS_DIR)/alderney_ave_%.sdc
+
+# Copy the final layout
+$(VIEWS_DIR)/alderney_ave.gds: $(VIEWS_GDS) $(VIEWS_DB)
+	@mkdir -p $(@D)
+	cp $(VIEWS_GDS) $@
+
+# Write the abstract
+$(VIEWS_DIR)/alderney_ave.lef: $(VIEWS_DB) flow/views/abstract.tcl $(FLOW_TECH)/config.mk
+	@mkdir -p $(@D)
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views/abstract.tcl RUN_LOG_NAME_STEM=views_lef
+
+# Write the netlist without fill, taps and other physical-only cells
+$(VIEWS_DIR)/alderney_ave.v: $(VIEWS_DB) flow/views/netlist.tcl $(FLOW_TECH)/config.mk
+	@mkdir -p $(@D)
+	$(VIEWS_RUN) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/views/netlist.tcl RUN_LOG_NAME_STEM=views_netlist
+
+# Extract the parasitics once for both corners
+$(VIEWS_SPEF) &: $(VIEWS_DB) flow/views/spef.tcl $(FLOW_TECH)/config.mk
+	@mkdir -p $(VIEWS_DIR)
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views/spef.tcl RUN_LOG_NAME_STEM=views_spef
+
+# Copy the functional constraints without set_driving_cell for the timing models. The
+# driving cell would otherwise go into every arc through the clock port (about 25 ps).
+$(VIEWS_DIR)/model_sdc/func.sdc: flow/sdc/func.sdc flow/sdc/alderney_ave.sdc
+	@mkdir -p $(@D)
+	@grep -q '^set_driving_cell' flow/sdc/alderney_ave.sdc || { echo "views: no set_driving_cell line in flow/sdc/alderney_ave.sdc to remove"; exit 1; }
+	sed '/^set_driving_cell/d' flow/sdc/alderney_ave.sdc > $(@D)/alderney_ave.sdc
+	cp flow/sdc/func.sdc $@
+	@! grep -n 'set_driving_cell' $@ $(@D)/alderney_ave.sdc || { echo "views: set_driving_cell left in the model constraints"; exit 1; }
+
+# Write each timing model in a session of its own. With both corners loaded, the fast
+# model gets the slow clock-to-output, which hides hold misses at the top.
+$(VIEWS_DIR)/alderney_ave_%.lib: $(VIEWS_DB) $(VIEWS_DIR)/model_sdc/func.sdc $(VIEWS_WIRES) \
+		flow/views/timing_model.tcl flow/views/load.tcl $(FLOW_TECH)/config.mk
+	@mkdir -p $(@D)
+	$(VIEWS_RUN) CORNERS=$* VIEWS_SDC=$(VIEWS_DIR)/model_sdc/func.sdc \
+	  RUN_SCRIPT=$(CURDIR)/flow/views/timing_model.tcl RUN_LOG_NAME_STEM=views_lib_$*
+
+# Write each mode's constraints as read, with the reference pins chosen on this layout
+$(VIEWS_DIR)/alderney_ave_%.sdc: $(VIEWS_DB) flow/sdc/%.sdc flow/sdc/alderney_ave.sdc \
+		$(VIEWS_WIRES) flow/views/sdc.tcl flow/views/load.tcl $(FLOW_TECH)/config.mk
+	@mkdir -p $(@D)
+	$(VIEWS_RUN) VIEWS_SDC=$(CURDIR)/flow/sdc/$*.sdc VIEWS_MODE=$* \
+	  RUN_SCRIPT=$(CURDIR)/flow/views/sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$*
