@@ -36,8 +36,9 @@ Clocks and resets
      - Scan shift enable. Hold it at 0 in functional operation.
    * - ``scan_in[39:0]``, ``scan_out[39:0]``
      - in, out
-     - Scan chains. They are stitched by the back end. ``scan_out`` is 0 in
-       the RTL.
+     - Scan chains. They are stitched by the back end. Chains 0 to 3 shift
+       on ``host_clk`` and chains 4 to 39 on ``core_clk``. ``scan_out`` is
+       0 in the RTL.
 
 Both clocks must run while either reset is low. Each reset must stay low
 for at least 16 cycles of the slower clock (16 ns), which covers the reset

@@ -349,8 +349,8 @@ after floorplan and stitched by location after global placement, with
 separate chains for ``core_clk`` and ``host_clk``, so no lockup latch is
 needed. A chain holds at most about 800 flops and never ends on the first
 stage of a synchronizer. The 40 chain ports follow from the flop count of
-the first placement (28,623 flops): the host domain takes as many chains
-as its flops need at 800 a chain, and the core domain takes the rest. The ASAP7 scan flop has only an inverting output,
+the first placement (28,623 flops). Chains 0 to 3 shift on ``host_clk``
+(about 2,600 flops) and chains 4 to 39 on ``core_clk``. The ASAP7 scan flop has only an inverting output,
 which the shift simulation accounts for.
 
 Clock gates serve wide registers that load rarely: the FIFO entries, the

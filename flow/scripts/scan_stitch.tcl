@@ -65,13 +65,14 @@ foreach inst [$block getInsts] {
     dict lappend domains $root $inst
 }
 
-# Share the ports by flop count
+# Share the ports between the clocks
 set ports [scan_port_count $block]
 set host_count [llength [dict get $domains host_clk]]
 set core_count [llength [dict get $domains core_clk]]
-set host_chains [expr {max(1, ($host_count + $chain_limit - 1) / $chain_limit)}]
+# The first four ports carry the host_clk chains, as the constraints and the specification state
+set host_chains 4
 set core_chains [expr {$ports - $host_chains}]
-if {$core_chains < 1 || ($core_count + $core_chains - 1) / $core_chains > $chain_limit} {
+if {($host_count + $host_chains - 1) / $host_chains > $chain_limit || ($core_count + $core_chains - 1) / $core_chains > $chain_limit} {
     error "scan_stitch: $ports scan ports cannot hold $core_count core_clk and $host_count host_clk flops in chains of at most $chain_limit"
 }
 puts "scan_stitch: $host_count host_clk flops in $host_chains chains, $core_count core_clk flops in $core_chains chains"

@@ -51,6 +51,25 @@ set_input_delay -min 0 {*}$core_outside $core_inputs
 set_output_delay -max $link_budget {*}$core_outside $core_outputs
 set_output_delay -min 0 {*}$core_outside $core_outputs
 
+# Scan ports
+# Chains 0 to 3 shift on host_clk and chains 4 to 39 on core_clk (flow/scripts/scan_stitch.tcl).
+set host_scan [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set host_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set core_scan {}
+set core_scan_out {}
+for {set chain 4} {$chain < 40} {incr chain} {
+    lappend core_scan [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay -max $link_budget {*}$host_outside $host_scan
+set_input_delay -min 0 {*}$host_outside $host_scan
+set_output_delay -max $link_budget {*}$host_outside $host_scan_out
+set_output_delay -min 0 {*}$host_outside $host_scan_out
+set_input_delay -max $link_budget {*}$core_outside $core_scan
+set_input_delay -min 0 {*}$core_outside $core_scan
+set_output_delay -max $link_budget {*}$core_outside $core_scan_out
+set_output_delay -min 0 {*}$core_outside $core_scan_out
+
 # Clock domain crossings
 # Every path from host_clk to core_clk goes through the crossing FIFO (Gray write pointer into
 # two-stage synchronizers, FIFO words read only once the synchronized pointer shows them written)
