@@ -10,26 +10,30 @@ with a seven-layer metal stack (M1 to M7) at 1.1 GHz, with 17 SRAM macros.
 
 ![Placed layout](runs/img/place.png)
 
-The design is not signed off. The flow reaches a placed database, whose
-setup timing at the slow corner misses by 1.2 ns on buffered select nets
-of the packet link multiplexer (runs/run3_placement.rst). Clock tree,
-routing, GDS and the full sign-off run are the next work. Open items are
-listed in `signoff/pending`.
+The design is not signed off. The flow reaches a placed database whose
+setup timing at the slow corner, before timing repair, misses by 677 ps
+in the sorter's match logic and the packetizer (runs/run6_placement.rst).
+The clock tree stage runs, but its tree spreads the register clocks over
+about 370 ps, which hold repair could not absorb (runs/run5_clock_tree.rst).
+Routing, GDS and the full sign-off run follow. Open items are listed in
+`signoff/pending`.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| Host cycles per batch, sustained | at most 16.0 | 16.000 | bench `+test=workload` (run 2) |
-| Host cycles per batch, worst destination mix | at most 16.0 | 16.000 | bench `+test=worstmix` (run 2) |
-| Response to first result line | at most 9 core cycles | 8 | bench `+test=latency` (run 2) |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | signoff mutants (run 2) |
-| RTL coverage | 90% lines and branches | 100% and 100% | signoff coverage (run 2) |
-| Core clock, setup at SS after placement | WNS no worse than -45 ps | -1,204 ps (missed) | run 3 |
-| Instances after synthesis | about 50,000 planned | 131,735 | run 3 |
-| SLVT share | at most 28% | not measured on run 3 | |
-| Grid track shares | M7 25%, M4 to M6 10% | M7 17.6%, M6 7.8%, M5 6.5%, M4 0% | run 3 (`make flow-check`) |
-| Hold at FF on macro inputs, before the tree | estimate | -23.5 ps on 696 of 1,644 inputs | run 3 |
+| Host cycles per batch, sustained | at most 16.0 | 16.000 | bench `+test=workload` (run 6 RTL) |
+| Host cycles per batch, worst destination mix | at most 16.0 | 16.000 | bench `+test=worstmix` (run 6 RTL) |
+| Response to first result line | at most 9 core cycles | 9 | bench `+test=latency` (run 6 RTL) |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | signoff mutants (run 6 RTL) |
+| RTL coverage | 90% lines and branches | 100% and 100% | signoff coverage (run 6 RTL) |
+| Core clock, setup at SS after placement | WNS no worse than -45 ps | -677 ps (missed) | run 6 |
+| Instances after synthesis | about 50,000 planned | 131,359 | run 6 |
+| Scan chains | at most about 800 flops | 40 chains, longest 763 | run 6 (`make flow-check`) |
+| SLVT share | at most 28% | not measured yet | |
+| Grid track shares | M7 25%, M4 to M6 10% | M7 17.6%, M6 7.8%, M5 6.5%, M4 0% | run 4 (`make flow-check`) |
+| Hold at FF on macro inputs, before the tree | estimate | -19.2 ps | run 6 |
+| Clock skew, core_clk, after the tree | port registers within 30 ps | 372 ps over all registers | run 5 |
 | Static IR drop | 3% per rail | not run yet | |
 | Setup and hold, both modes, extracted | no violation | not run yet | |
 
@@ -46,6 +50,9 @@ as signed off.
 | Command | What it does |
 | --- | --- |
 | `make` | Technology, synthesis, floorplan and placement, into `build/alderney_ave` |
+| `make flow-gds` | Clock tree, routing, fill and GDS after placement |
+| `make views` | Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make signoff` | The whole sign-off run on the final layout |
 | `make bench` | The top-level testbench through `signoff` |
 | `make mutants` | The testbench and the mutant check |
 | `make check-model` | The reference model's self-test |
