@@ -43,3 +43,26 @@ changed nothing. Splitting every clock gate into copies of at most 48
 registers in a 20 um tile, in a trial script that was not kept, took
 the skew only from 372 to 342 ps, because the copies still sit on the
 separate gate tree.
+
+Later trials on the same placement, each building the tree alone and
+reading the spread, did not close it either: clock gate copies with
+``-no_insertion_delay`` (one tree for gates and registers) gave 368 ps,
+and ``-macro_clustering_size 24 -macro_clustering_max_diameter 40`` gave
+360 ps. The clock path of the latest register in the first of these
+shows where the time goes:
+
+.. code-block:: text
+
+   47    47 ^ core_clk (in)
+   80   199 ^ clkbuf_0_core_clk/Y (BUFx8_ASAP7_75t_L)
+   ...        eight levels of BUFx12f and BUFx8
+   61   489 ^ clkbuf_leaf_202_core_clk/Y (BUFx8_ASAP7_75t_L)
+   23   512 ^ u_scatter.g_stage[2].u_data_gate.u_icg_clone9/GCLK (ICGx1_ASAP7_75t_L)
+   30   543 ^ clkbuf_0_u_scatter.g_stage[2].u_data_gate.u_icg_clone9/Y (BUFx8_ASAP7_75t_L)
+   36   579 ^ clkbuf_2_0__f_u_scatter.g_stage[2].u_data_gate.u_icg_clone9/Y (BUFx8_ASAP7_75t_L)
+
+The wire from the west clock pin to the root takes 150 ps, the register
+tree has ten levels, and every gated register sits three stages deeper
+than a free one. The planned trunk to a root in the middle of the strip,
+and gates that drive their registers without a subtree of their own, are
+the next steps for the tree.

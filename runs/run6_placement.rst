@@ -81,4 +81,16 @@ TNS fell six-fold, but the sorter and the packetizer are still far from
 the goal of -45 ps. The sorter's worst path runs from ``batch_open``
 through the match logic and crosses the unit with several ``wire``
 buffers, so the sorter's spread along the strip adds to its logic depth.
-The placed-design check and ``signoff --early`` pass on this database.
+The placed-design check passes on this database. ``signoff --early``
+first failed on it, since the stitched chains gave the 80 scan ports
+paths without delays:
+
+.. code-block:: text
+
+   fail input_delay/func: 40 inputs have no set_input_delay: scan_in[0], scan_in[10], ...
+   fail endpoints/func: 80 endpoints are unconstrained: scan_out[0], scan_out[10], ...
+
+With each scan port budgeted against its chain's clock (chains 0 to 3 on
+``host_clk``, 4 to 39 on ``core_clk``) and a ``[[timing.port]]`` entry for
+them in func mode, it passes lock (not applicable outside the project's
+checkout), placement, exceptions, constrained and sdc.
