@@ -55,14 +55,14 @@ shows where the time goes:
 
    47    47 ^ core_clk (in)
    80   199 ^ clkbuf_0_core_clk/Y (BUFx8_ASAP7_75t_L)
-   ...        eight levels of BUFx12f and BUFx8
+   ...        six levels of BUFx12f and one of BUFx8
    61   489 ^ clkbuf_leaf_202_core_clk/Y (BUFx8_ASAP7_75t_L)
    23   512 ^ u_scatter.g_stage[2].u_data_gate.u_icg_clone9/GCLK (ICGx1_ASAP7_75t_L)
    30   543 ^ clkbuf_0_u_scatter.g_stage[2].u_data_gate.u_icg_clone9/Y (BUFx8_ASAP7_75t_L)
    36   579 ^ clkbuf_2_0__f_u_scatter.g_stage[2].u_data_gate.u_icg_clone9/Y (BUFx8_ASAP7_75t_L)
 
 The wire from the west clock pin to the root takes 150 ps, the register
-tree has ten levels, and every gated register sits three stages deeper
+tree has nine levels, and every gated register sits three stages deeper
 than a free one. The planned trunk to a root in the middle of the strip,
 and gates that drive their registers without a subtree of their own, are
 the next steps for the tree.
