@@ -45,8 +45,9 @@ Runs are named by their ``+test=`` argument in the testbench.
      - A registered ``m_pkt_ready`` lets the packetizer present a beat only
        every second cycle (88% of the rate).
      - High
-     - Ready drives only the output-stage load enables, behind a skid
-       register that the packer sees as a register.
+     - Ready drives only the pointers of a two-entry output FIFO (packet
+       link) or the load of an output register behind a skid register
+       (result link), which the packer sees as registers.
      - ``workload`` with ready high, ``backpressure`` with ready toggling
    * - R5
      - A host reset alone cleared the tag pool while responses were in

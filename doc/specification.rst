@@ -196,12 +196,20 @@ goes straight to the crossbar. A read that meets a sorter write to its
 bank in the same cycle is lost and returns to its lane's hold for the
 next arbitration.
 
-The link stage is an output register with a skid register behind it.
-``m_pkt_ready``, ORed with a registered empty flag, is the load enable of
-the output register and of nothing else. The packer upstream only sees
-whether the skid register is free, which is a register, so the link runs
-one beat every cycle and ``m_pkt_valid`` never waits for ready. The
-result link is built the same way.
+The packet link stage is a two-entry FIFO of beats. Each entry loads on
+its own registered write enable, and the link shows the head entry
+through registered selects, one copy for each slot. ``m_pkt_ready`` only
+moves the FIFO's pointers and count, so the link runs one beat every
+cycle and ``m_pkt_valid`` never waits for ready. The result link is an
+output register with a skid register behind it: ``m_res_ready``, ORed
+with a registered empty flag, drives one clock gate for the output
+register, and the upstream logic only sees whether the skid register is
+free.
+
+The packetizer keeps its own copy of the response pins' capture, decoded
+into one-hot flops, so the tag lookup that decides whether a waiting
+descriptor takes the returning tag does not wait for the scatter's
+register at the far end of the strip.
 
 Scatter, completion and result
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -328,12 +328,13 @@ slot and reuse slots with stale valid masks. The sparse batches of
 ladder of ``config`` fills every builder to the limit from both element
 sides.
 
-After the timing changes of run 6, the mutant check caught 27 of 30
-mutants over all modules and 17 of 20 in control logic (the sign-off
-command's own draw, ``--only lock,design,bench,mutants,coverage -j 6``).
-Two further draws were set aside by the command because they change only
-a RAM's idle pins or scan mode. The survivors below are listed but not
-yet answered by a better test.
+After the second round of timing changes (the RTL of run 8), the mutant
+check caught 26 of 30 mutants over all modules and 18 of 20 in control
+logic (the sign-off command's own draw, ``--only
+lock,design,bench,mutants,coverage -j 4``). Two further draws were set
+aside by the command because they change only a RAM's idle pins or scan
+mode. The survivors below are listed but not yet answered by a better
+test.
 
 .. list-table::
    :header-rows: 1
@@ -348,18 +349,21 @@ yet answered by a better test.
        per-slot count (``base ^ add``)
      - Open, not analyzed. A wrong count should stop a batch from
        completing, so this survivor points at a gap in the bench.
-   * - ``u_scatter.entry_lines[16]`` stuck at 0 in the line-busy answer
-     - Open. A line read can then overtake a staged write of that line;
-       no run was found that reaches it.
-   * - ``u_scatter.entries_full_if_read`` stuck at 1
-     - Open. Probably only withholds ``s_rsp_ready`` longer, which
-       :doc:`interface` allows, but this was not analyzed.
-   * - ``u_batch_table.g_slot[10]`` allocation gate enable stuck at 0 for
-       the mask clear
+   * - ``u_scatter``: ``held_age != 2'd3`` stuck at 1 (the age counter
+       of a held response wraps)
      - Open, not analyzed.
-   * - ``u_packetizer.push_ready``: ``skid_empty & ~push & push_after``
-       stuck at 0
-     - Open. Probably only delays a beat, but this was not analyzed.
+   * - ``u_scatter.tag_low[4]`` stuck at 1 (one bit of the one-hot tag
+       copy)
+     - Open, not analyzed. It should make a response with a low tag
+       nibble of 4 look outstanding or not, so it points at a gap in the
+       bench's drop cases.
+   * - ``u_batch_table.offer[10]`` stuck at 0 for the mask clear
+     - Open. Slot 10's stale valid mask would then survive its next
+       allocation; the runs that reuse slots may not reach slot 10 with
+       a stale mask.
+   * - ``u_packetizer.half_valid[9]`` stuck at 0 in the word row and bank
+       write
+     - Open, not analyzed.
 
 Every line and branch of the RTL is reached by the runs, so no coverage
 exclusion is needed.

@@ -122,7 +122,7 @@ module alderney_ave
   logic          cmd_valid;
   logic [11:0]   cmd;
   logic [15:0]   cmd_tag;
-  logic          cmd_ready;
+  logic          status_busy;
   logic [3:0]    limit;
   logic          status_valid;
   logic [15:0]   status_tag;
@@ -137,7 +137,7 @@ module alderney_ave
     .cmd_valid    (cmd_valid),
     .cmd          (cmd),
     .cmd_tag      (cmd_tag),
-    .cmd_ready    (cmd_ready),
+    .status_busy  (status_busy),
     .limit        (limit),
     .events       (events),
     .status_valid (status_valid),
@@ -231,7 +231,7 @@ module alderney_ave
     .cmd_valid         (cmd_valid),
     .cmd               (cmd),
     .cmd_tag           (cmd_tag),
-    .cmd_ready         (cmd_ready),
+    .status_busy       (status_busy),
     .slot_available    (slot_available),
     .slot_free         (slot_free),
     .slot_alloc        (slot_alloc),
@@ -295,6 +295,9 @@ module alderney_ave
     .map_wdata       (map_wdata),
     .rsp_valid       (rsp_valid),
     .rsp_tag         (rsp_tag),
+    .s_rsp_valid     (s_rsp_valid),
+    .s_rsp_ready     (s_rsp_ready),
+    .s_rsp_tag       (s_rsp_tag),
     .tag_outstanding (tag_outstanding),
     .m_pkt_data      (m_pkt_data),
     .m_pkt_keep      (m_pkt_keep),

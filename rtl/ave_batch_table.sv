@@ -209,21 +209,25 @@ module ave_batch_table
   end
 
   // slot fields that change often
+  // The slot on offer is free and no request reaches it before its
+  // allocation, so its fields are cleared and its tag loaded for as long as
+  // it is offered. The allocation strobe, which comes back from the sorter
+  // late in the cycle, then only sets busy and moves the offer.
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      closed[s] <= close_hit[s] | (closed[s] & ~alloc_hit[s]);
+      closed[s] <= close_hit[s] | (closed[s] & ~offer[s]);
 
       for (int b = 0; b < MAX_BEATS; b++) begin
         if (update_hit[s] && update_beat == 4'(b)) begin
           mask[s][2*b +: 2] <= update_valid_bits;
-        end else if (alloc_hit[s]) begin
+        end else if (offer[s]) begin
           mask[s][2*b +: 2] <= 2'b00;
         end
       end
     end
   end
 
-  // slot fields loaded once a batch, behind clock gates
+  // slot fields behind clock gates
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic        alloc_clk;
     logic        close_clk;
@@ -236,7 +240,7 @@ module ave_batch_table
 
     ave_clock_gate u_alloc_gate (
       .clk       (clk),
-      .enable    (alloc_hit[s]),
+      .enable    (offer[s]),
       .test_en   (test_en),
       .gated_clk (alloc_clk)
     );
@@ -250,7 +254,7 @@ module ave_batch_table
 
     ave_clock_gate u_done_gate (
       .clk       (clk),
-      .enable    (alloc_hit[s] | count_hit[s]),
+      .enable    (offer[s] | count_hit[s]),
       .test_en   (test_en),
       .gated_clk (done_clk)
     );
@@ -265,9 +269,9 @@ module ave_batch_table
       slot_kind <= close_kind;
     end
 
-    // clear the count on alloc
+    // clear the count while on offer
     always_ff @(posedge done_clk) begin
-      slot_done <= done_sum[s] & {6{~alloc_hit[s]}};
+      slot_done <= done_sum[s] & {6{~offer[s]}};
     end
 
     assign tag[s] = slot_tag;
@@ -281,6 +285,10 @@ module ave_batch_table
   assert property (@(posedge clk) disable iff (rst) !slot_alloc || slot_available);
   assert property (@(posedge clk) disable iff (rst) !count_valid || busy[count_slot]);
   assert property (@(posedge clk) disable iff (rst) !close_valid || busy[close_slot]);
+
+  // the slot on offer is free and gets no update
+  assert property (@(posedge clk) disable iff (rst) (offer & busy) == '0);
+  assert property (@(posedge clk) disable iff (rst) !update_valid || busy[update_slot]);
 
   // the one-hot copies match the binary slots
   assert property (@(posedge clk) disable iff (rst) !slot_available || offer == SLOTS'(1) << slot_free);

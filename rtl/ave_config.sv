@@ -11,7 +11,7 @@ module ave_config
   input  logic [11:0]  cmd,
   // verilator lint_on UNUSEDSIGNAL
   input  logic [15:0]  cmd_tag,
-  output logic         cmd_ready,
+  output logic         status_busy,
   output logic [3:0]   limit,
   input  events_t      events,
   output logic         status_valid,
@@ -24,6 +24,7 @@ module ave_config
   localparam int COMMAND_WORD = 8;
   localparam int LIMIT_WORD = 10;
 
+  logic                      cmd_ready;
   logic                      command_taken;
   logic                      set_limit;
   logic                      status_request;
@@ -35,13 +36,41 @@ module ave_config
   logic [COUNTERS-1:0][31:0] snapshot;
   logic [3:0]                snapshot_limit;
   logic                      snapshot_clk;
+  logic                      command_q;
+  logic                      status_q;
+  logic                      clear_q;
+  logic [15:0]               tag_q;
+  events_t                   events_q;
 
   // decode the command
-  assign cmd_ready = ~(status_valid & cmd[1]);
+  // A status command waits while a status line is pending. The sorter makes
+  // the same decision from status_busy.
+  assign status_busy = status_valid | status_q;
+  assign cmd_ready = ~(status_busy & cmd[1]);
   assign command_taken = cmd_valid & cmd_ready;
   assign set_limit = command_taken & cmd[0];
-  assign status_request = command_taken & cmd[1];
-  assign clear = command_taken & cmd[2];
+
+  // The status and clear bits act one cycle after the command is taken, and
+  // the events are delayed with them, so the counters see the same order of
+  // events and commands. This keeps the command from the sorter off the
+  // counter resets. The limit is still written at once for the next batch.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      command_q <= 1'b0;
+      status_q <= 1'b0;
+      clear_q <= 1'b0;
+      events_q <= '0;
+    end else begin
+      command_q <= command_taken;
+      status_q <= command_taken & cmd[1];
+      clear_q <= command_taken & cmd[2];
+      events_q <= events;
+    end
+    tag_q <= cmd_tag;
+  end
+
+  assign status_request = status_q;
+  assign clear = clear_q;
 
   // take 0 and 9 to 15 as 8
   always_comb begin
@@ -64,16 +93,16 @@ module ave_config
   end
 
   // count events, in status word order
-  assign counter_event[0] = events.batch_started;
-  assign counter_event[1] = events.batch_done;
-  assign counter_event[2] = events.packet_sent;
-  assign counter_event[3] = events.response_accepted;
-  assign counter_event[4] = events.response_dropped;
-  assign counter_event[5] = events.batch_host_reset;
-  assign counter_event[6] = events.batch_cut;
-  assign counter_event[7] = events.batch_empty;
-  assign counter_event[COMMAND_WORD] = command_taken;
-  assign counter_event[9] = events.builder_evicted;
+  assign counter_event[0] = events_q.batch_started;
+  assign counter_event[1] = events_q.batch_done;
+  assign counter_event[2] = events_q.packet_sent;
+  assign counter_event[3] = events_q.response_accepted;
+  assign counter_event[4] = events_q.response_dropped;
+  assign counter_event[5] = events_q.batch_host_reset;
+  assign counter_event[6] = events_q.batch_cut;
+  assign counter_event[7] = events_q.batch_empty;
+  assign counter_event[COMMAND_WORD] = command_q;
+  assign counter_event[9] = events_q.builder_evicted;
 
   // Each counter keeps a flag per byte that is set while the byte is all ones,
   // so the carry into a byte comes from registers. Synthesis would otherwise
@@ -118,8 +147,8 @@ module ave_config
 
   always_ff @(posedge snapshot_clk) begin
     snapshot <= counter_next;
-    snapshot_limit <= limit_next;
-    status_tag <= cmd_tag;
+    snapshot_limit <= limit;
+    status_tag <= tag_q;
   end
 
   always_ff @(posedge clk) begin

@@ -27,6 +27,9 @@ module ave_packetizer
   // responses and tags
   input  logic                        rsp_valid,
   input  logic [TAG_W-1:0]            rsp_tag,
+  input  logic                        s_rsp_valid,
+  input  logic                        s_rsp_ready,
+  input  logic [TAG_W-1:0]            s_rsp_tag,
   output logic [TAGS-1:0]             tag_outstanding,
 
   // packet link
@@ -112,17 +115,20 @@ module ave_packetizer
   logic                  queue_untagged;
   logic                  queue_tagged;
   logic [QUEUE_W:0]      tagged_count;
+  logic [QUEUE_W:0]      queue_tg_step;
+  logic [QUEUE_W:0]      tagged_kept;
+  logic [QUEUE_W:0]      tagged_step;
   logic [QUEUE-1:0]      queue_write;
   descriptor_t           queue_desc [QUEUE];
   logic [TAG_W-1:0]      queue_tag [QUEUE];
   descriptor_t           head_desc;
+  descriptor_t           after_desc;
+  logic [QUEUE-1:0]      head_entry;
+  logic [QUEUE-1:0]      after_entry;
   logic [TAG_W-1:0]      head_tag;
   logic                  load;
   logic                  tag_given;
   logic                  push;
-  logic                  s_valid;
-  logic                  skid_empty;
-  logic                  output_empty;
   logic                  stage_empty;
 
   assign queue_push = desc_valid & desc_ready;
@@ -148,10 +154,25 @@ module ave_packetizer
     assign queue_desc[e] = desc_q;
   end
 
-  assign head_desc = queue_desc[queue_rd[QUEUE_W-1:0]];
+  // The head entry and the one behind it are also kept one-hot, so the
+  // descriptor multiplexers do not load the pointer bits.
+  always_comb begin
+    head_desc = '0;
+    after_desc = '0;
+    for (int e = 0; e < QUEUE; e++) begin
+      head_desc = head_desc | (queue_desc[e] & {$bits(descriptor_t){head_entry[e]}});
+      after_desc = after_desc | (queue_desc[e] & {$bits(descriptor_t){after_entry[e]}});
+    end
+  end
+
   assign head_tag = queue_tag[queue_rd[QUEUE_W-1:0]];
   assign queue_wr_next = queue_wr + (QUEUE_W + 1)'(queue_push);
   assign queue_rd_next = queue_rd + (QUEUE_W + 1)'(load);
+
+  // Both outcomes of the late tag_given are prepared.
+  assign queue_tg_step = queue_tg + (QUEUE_W + 1)'(1);
+  assign tagged_kept = tagged_count - (QUEUE_W + 1)'(load);
+  assign tagged_step = tagged_kept + (QUEUE_W + 1)'(1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -160,13 +181,19 @@ module ave_packetizer
       tagged_count <= '0;
       queue_untagged <= 1'b0;
       queue_rd <= '0;
+      head_entry <= QUEUE'(1);
+      after_entry <= QUEUE'(2);
       desc_ready <= 1'b0;
     end else begin
       queue_wr <= queue_wr_next;
-      queue_tg <= queue_tg + (QUEUE_W + 1)'(tag_given);
-      queue_untagged <= queue_wr_next != queue_tg + (QUEUE_W + 1)'(tag_given);
-      tagged_count <= tagged_count + (QUEUE_W + 1)'(tag_given) - (QUEUE_W + 1)'(load);
+      queue_tg <= tag_given ? queue_tg_step : queue_tg;
+      queue_untagged <= tag_given ? queue_wr_next != queue_tg_step : queue_wr_next != queue_tg;
+      tagged_count <= tag_given ? tagged_step : tagged_kept;
       queue_rd <= queue_rd_next;
+      if (load) begin
+        head_entry <= {head_entry[QUEUE-2:0], head_entry[QUEUE-1]};
+        after_entry <= {after_entry[QUEUE-2:0], after_entry[QUEUE-1]};
+      end
       desc_ready <= (queue_wr_next - queue_rd_next) != (QUEUE_W + 1)'(QUEUE);
     end
   end
@@ -178,14 +205,12 @@ module ave_packetizer
   logic [15:0]      rsp_high;
   logic [15:0]      outstanding_low;
   logic [15:0]      release_high;
-  logic [15:0]      take_group;
+  logic [15:0]      return_group;
   logic             pool_take;
   logic             pool_valid;
   logic [TAG_W-1:0] pool_tag;
   logic             refill;
-  logic             take;
   logic [TAGS-1:0]  free_tags;
-  logic [TAGS-1:0]  search_tags;
   logic [15:0]      group_any;
   logic [15:0]      group_pick;
   logic [15:0]      group_lowest [16];
@@ -193,17 +218,40 @@ module ave_packetizer
   logic             found_valid;
   logic [15:0]      found_group;
   logic [15:0]      found_bit;
-  logic [TAGS-1:0]  take_mask;
+  logic [TAGS-1:0]  reserve_mask;
+  logic [TAGS-1:0]  return_mask;
   logic [TAGS-1:0]  release_mask;
   logic [TAGS-1:0]  sent_mask;
   logic [TAGS-1:0]  answered_mask;
+  logic             answer_valid;
+  logic [15:0]      answer_low;
+  logic [15:0]      answer_high;
 
-  // decode the response tag in two halves
-  always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      rsp_low[i] = rsp_tag[3:0] == 4'(i);
-      rsp_high[i] = rsp_valid & (rsp_tag[7:4] == 4'(i));
+  // The tag lookup and the tag masks run on a copy of the response capture,
+  // taken here from the link pins and decoded before the flops, so the long
+  // wire from the scatter is not in series with the lookup. The copy loads
+  // only on a transfer, so its flops differ from the scatter's. It matches
+  // rsp_valid and rsp_tag whenever rsp_valid is high.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      answer_valid <= 1'b0;
+    end else begin
+      answer_valid <= s_rsp_valid & s_rsp_ready;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s_rsp_valid & s_rsp_ready) begin
+      for (int i = 0; i < 16; i++) begin
+        answer_low[i] <= s_rsp_tag[3:0] == 4'(i);
+        answer_high[i] <= s_rsp_tag[7:4] == 4'(i);
+      end
+    end
+  end
+
+  always_comb begin
+    rsp_low = answer_low;
+    rsp_high = answer_high & {16{answer_valid}};
     for (int g = 0; g < 16; g++) begin
       outstanding_low[g] = |(tag_outstanding[16 * g +: 16] & rsp_low);
     end
@@ -211,7 +259,7 @@ module ave_packetizer
 
   // Fold the wide enables into the group decode, so each drives 16 gates.
   assign release_high = rsp_high & {16{~queue_untagged}};
-  assign take_group = found_group & {16{take}};
+  assign return_group = found_group & {16{~refill}};
 
   // A response always gets the map port. It pairs its tag with the waiting
   // descriptor in a read-and-write access, which returns the old entry.
@@ -223,46 +271,58 @@ module ave_packetizer
   assign map_ce = rsp_valid | (queue_untagged & pool_valid);
   assign map_we = queue_untagged & (rsp_valid | pool_valid);
   assign map_addr = rsp_valid ? rsp_tag : pool_tag;
-  assign tag_given = queue_untagged & (pair | (~rsp_valid & pool_valid));
-  assign pool_take = queue_untagged & ~rsp_valid & pool_valid;
+  assign tag_given = queue_untagged & (pair | (~answer_valid & pool_valid));
+  assign pool_take = queue_untagged & ~answer_valid & pool_valid;
   assign refill = ~pool_valid | pool_take;
-  assign take = refill & found_valid;
 
-  // The descriptor waiting for a tag is copied into the map word register
-  // as it comes up, from the queue entry or from the sorter.
+  // The descriptor waiting for a tag and the one behind it are both
+  // registered as they come up, from the queue entry or from the sorter.
+  // The map word picks one with the registered tag_given, so the late
+  // outstanding lookup reaches one flop instead of the whole word.
+  descriptor_t waiting_q [2];
+  logic        given_q;
+
   always_ff @(posedge clk) begin
-    descriptor_t waiting [2];
     for (int step = 0; step < 2; step++) begin
       logic [QUEUE_W-1:0] entry;
       entry = queue_tg[QUEUE_W-1:0] + QUEUE_W'(step);
-      waiting[step] = (queue_push && queue_wr[QUEUE_W-1:0] == entry) ? desc : queue_desc[entry];
+      waiting_q[step] <= (queue_push && queue_wr[QUEUE_W-1:0] == entry) ? desc : queue_desc[entry];
     end
-    map_wdata <= '0;
-    map_wdata.index <= waiting[tag_given].index;
-    map_wdata.count <= waiting[tag_given].count;
-    map_wdata.slot <= waiting[tag_given].slot;
+    given_q <= tag_given;
+  end
+
+  always_comb begin
+    map_wdata = '0;
+    map_wdata.index = waiting_q[given_q].index;
+    map_wdata.count = waiting_q[given_q].count;
+    map_wdata.slot = waiting_q[given_q].slot;
   end
 
   always_ff @(posedge clk) begin
     if (map_we) queue_tag[queue_tg[QUEUE_W-1:0]] <= map_addr;
   end
 
-  // The search runs a cycle ahead of the pool and skips the tag it found
-  // last, so its registered result is free whether or not the pool took it.
-  // Every group finds its lowest free tag while the lowest group is chosen.
+  // The search runs a cycle ahead of the pool. A tag that it finds leaves
+  // the free set at once, and goes back in the next cycle if the pool does
+  // not take it, so the search needs no mask of its own last result. Every
+  // group finds its lowest free tag while the lowest group is chosen.
   always_comb begin
     for (int g = 0; g < 16; g++) begin
-      for (int i = 0; i < 16; i++) begin
-        search_tags[16 * g + i] = free_tags[16 * g + i] & ~(found_group[g] & found_bit[i]);
-        take_mask[16 * g + i] = take_group[g] & found_bit[i];
-      end
-      group_any[g] = |search_tags[16 * g +: 16];
-      group_lowest[g] = lowest16(search_tags[16 * g +: 16]);
+      group_any[g] = |free_tags[16 * g +: 16];
+      group_lowest[g] = lowest16(free_tags[16 * g +: 16]);
     end
     group_pick = lowest16(group_any);
     bit_pick = '0;
     for (int g = 0; g < 16; g++) begin
       bit_pick = bit_pick | (group_lowest[g] & {16{group_pick[g]}});
+    end
+  end
+
+  // take the found tag out of the free set, and return the last one
+  always_comb begin
+    for (int t = 0; t < TAGS; t++) begin
+      reserve_mask[t] = group_pick[t / 16] & group_lowest[t / 16][t % 16];
+      return_mask[t] = return_group[t / 16] & found_bit[t % 16];
     end
   end
 
@@ -285,7 +345,7 @@ module ave_packetizer
       found_group <= '0;
       found_bit <= '0;
     end else begin
-      free_tags <= (free_tags & ~take_mask) | release_mask;
+      free_tags <= (free_tags & ~reserve_mask) | return_mask | release_mask;
       if (refill) pool_valid <= found_valid;
       found_valid <= |group_any;
       found_group <= group_pick;
@@ -299,8 +359,7 @@ module ave_packetizer
 
   // A tag becomes outstanding when the beat that starts its packet is taken.
   // The transfer is found one cycle later from a count of the beats in the
-  // output stage, so the ready pin still reaches nothing but the load
-  // enables.
+  // output entries, so the ready pin still reaches only a few flops.
   logic [1:0]        occupancy;
   logic [1:0]        prev_occupancy;
   logic              prev_push;
@@ -360,14 +419,18 @@ module ave_packetizer
   logic [HALVES-1:0]       write_at;
   logic [HALVES-1:0]       read_at;
   logic [HALVES-1:0]       second_at;
+  logic [HALVES-1:0]       read_sel;
+  logic [HALVES-1:0]       second_sel;
+  logic [HALVES-1:0]       read_full_sel;
+  logic [HALVES-1:0]       second_full_sel;
   logic [4:0]              used;
   logic [4:1]              room;
   logic [4:1]              head_need;
   logic [7:0]              head_fill;
   logic                    head_odd;
-  logic [4:0]              added;
   logic [4:0]              used_after [3];
   logic [4:1]              room_after [3];
+  logic [WORDS-1:0]        alloc_window;
   logic [WORDS-1:0]        alloc_words;
   logic [HALVES-1:0]       alloc_halves;
   logic [HALVES-1:0]       alloc_start;
@@ -395,7 +458,7 @@ module ave_packetizer
   // when it is loaded. The room for each packet size is registered too.
   always_ff @(posedge clk) begin
     logic [3:0] count;
-    count = load ? queue_desc[2'(queue_rd[QUEUE_W-1:0] + 2'd1)].count : head_desc.count;
+    count = load ? after_desc.count : head_desc.count;
     for (int n = 1; n <= 4; n++) begin
       head_need[n] <= (count + 4'd1) >> 1 == 4'(n);
     end
@@ -406,27 +469,37 @@ module ave_packetizer
   end
 
   assign load = queue_tagged & |(head_need & room);
-  assign added = load ? {head_need, 1'b0} : 5'b00001;
 
   // occupancy and room after each number of emitted halves
+  // Both outcomes of load are worked out first, so load only selects.
   always_comb begin
     for (int e = 0; e < 3; e++) begin
-      used_after[e] = '0;
-      room_after[e] = '0;
-      for (int a = 0; a <= 4; a++) begin
+      logic [4:0] used_idle;
+      logic [4:0] used_load;
+      logic [4:1] room_idle;
+      logic [4:1] room_load;
+      used_idle = used - 5'(e);
+      used_load = '0;
+      room_load = '0;
+      for (int n = 1; n <= 4; n++) begin
+        room_idle[n] = 6'(used_idle) + 6'(n) <= 6'(HALVES);
+      end
+      for (int a = 1; a <= 4; a++) begin
         logic [4:0] step;
         step = used + 5'(a) - 5'(e);
-        used_after[e] = used_after[e] | (step & {5{added[a]}});
+        used_load = used_load | (step & {5{head_need[a]}});
         for (int n = 1; n <= 4; n++) begin
-          room_after[e][n] = room_after[e][n] | (added[a] & (6'(step) + 6'(n) <= 6'(HALVES)));
+          room_load[n] = room_load[n] | (head_need[a] & (6'(step) + 6'(n) <= 6'(HALVES)));
         end
       end
+      used_after[e] = load ? used_load : used_idle;
+      room_after[e] = load ? room_load : room_idle;
     end
   end
 
   // place the new packet at the write pointer, half i of it at write_at + i
   always_comb begin
-    alloc_words = '0;
+    alloc_window = '0;
     alloc_halves = '0;
     alloc_last = '0;
     for (int h = 0; h < HALVES; h++) begin
@@ -440,17 +513,22 @@ module ave_packetizer
         alloc_halves[h] = alloc_halves[h] | (load & base & head_fill[2 * i]);
         alloc_last[h] = alloc_last[h] | (load & base & head_need[i + 1]);
         for (int w = 0; w < 2; w++) begin
-          alloc_words[2 * h + w] = alloc_words[2 * h + w] | (load & base & head_fill[2 * i + w]);
+          alloc_window[2 * h + w] = alloc_window[2 * h + w] | (base & head_fill[2 * i + w]);
           alloc_index[2 * h + w] = alloc_index[2 * h + w] | (head_desc.index[2 * i + w] & {INDEX_W{base}});
         end
       end
     end
   end
 
-  // row and bank of each element, loaded once per packet
+  assign alloc_words = alloc_window & {WORDS{load}};
+
+  // row and bank of each element
+  // Write them into every free word of the window, whether or not the
+  // packet loads, so the wide enable does not wait for load. A free word
+  // has no read pending and is never picked.
   always_ff @(posedge clk) begin
     for (int q = 0; q < WORDS; q++) begin
-      if (alloc_words[q]) begin
+      if (alloc_window[q] & ~half_valid[q / 2]) begin
         word_row[q] <= {head_desc.slot, alloc_index[q][4:3]};
         word_bank[q] <= BANKS'(1) << alloc_index[q][2:0];
       end
@@ -693,8 +771,6 @@ module ave_packetizer
   logic [2:0]            ahead_push;
   logic [2:0]            ahead_second;
   link_beat_t            push_beat;
-  link_beat_t            s_beat;
-  link_beat_t            o_beat;
 
   // A packet starts only when every half of it is in, so it leaves on
   // consecutive slots.
@@ -754,16 +830,16 @@ module ave_packetizer
     tag = '0;
     count = '0;
     for (int h = 0; h < HALVES; h++) begin
-      word[0] = word[0] | (ring_word[2 * h] & {128{read_at[h]}});
-      word[1] = word[1] | (ring_word[2 * h + 1] & {128{read_at[h]}});
-      word[2] = word[2] | (ring_word[2 * h] & {128{second_at[h]}});
-      word[3] = word[3] | (ring_word[2 * h + 1] & {128{second_at[h]}});
-      dest[0] = dest[0] | (half_dest[h] & {16{read_at[h]}});
-      dest[1] = dest[1] | (half_dest[h] & {16{second_at[h]}});
-      tag[0] = tag[0] | (half_tag[h] & {TAG_W{read_at[h]}});
-      tag[1] = tag[1] | (half_tag[h] & {TAG_W{second_at[h]}});
-      count[0] = count[0] | (half_count[h] & {4{read_at[h]}});
-      count[1] = count[1] | (half_count[h] & {4{second_at[h]}});
+      word[0] = word[0] | (ring_word[2 * h] & {128{read_sel[h]}});
+      word[1] = word[1] | (ring_word[2 * h + 1] & {128{read_full_sel[h]}});
+      word[2] = word[2] | (ring_word[2 * h] & {128{second_sel[h]}});
+      word[3] = word[3] | (ring_word[2 * h + 1] & {128{second_full_sel[h]}});
+      dest[0] = dest[0] | (half_dest[h] & {16{read_sel[h]}});
+      dest[1] = dest[1] | (half_dest[h] & {16{second_sel[h]}});
+      tag[0] = tag[0] | (half_tag[h] & {TAG_W{read_sel[h]}});
+      tag[1] = tag[1] | (half_tag[h] & {TAG_W{second_sel[h]}});
+      count[0] = count[0] | (half_count[h] & {4{read_sel[h]}});
+      count[1] = count[1] | (half_count[h] & {4{second_sel[h]}});
     end
     push_beat.data[127:0] = word[0];
     push_beat.data[255:128] = word[1] & {128{first_full}};
@@ -774,6 +850,24 @@ module ave_packetizer
     push_beat.dest = {dest[1] & {16{second_start}}, dest[0] & {16{first_start}}};
     push_beat.tag = {tag[1] & {TAG_W{second_start}}, tag[0] & {TAG_W{first_start}}};
     push_beat.count = {count[1] & {4{second_start}}, count[0] & {4{first_start}}};
+  end
+
+  // The ring multiplexers take their selects from copies of the read
+  // pointers that have no reset, so synthesis keeps them apart and the
+  // pointers themselves drive only the decision logic. The pointers hold
+  // still during reset, so the copies are right by the time it ends. The
+  // second word of each half has its own copy, cleared where the half is
+  // not full. That uses the full bit of the current cycle, which is safe
+  // because a half allocated in this cycle is not pushed in the next one.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 3; e++) begin
+      if (2'(e) == 2'(emit1) + 2'(push)) begin
+        read_sel <= rotate_halves(read_at, e);
+        second_sel <= rotate_halves(second_at, e);
+        read_full_sel <= rotate_halves(read_at, e) & half_full;
+        second_full_sel <= rotate_halves(second_at, e) & half_full;
+      end
+    end
   end
 
   // ring state
@@ -837,75 +931,107 @@ module ave_packetizer
     end
   end
 
-  // output and skid registers
-  // The ready pin reaches only the load enables of the output register,
-  // through one OR gate. Each half of the beat takes its select and its
-  // enables from its own copy of the valid flags.
-  always_ff @(posedge clk) begin
-    if (m_pkt_ready | ~m_pkt_valid) begin
-      o_beat.data[255:0] <= s_valid ? s_beat.data[255:0] : push_beat.data[255:0];
-    end
-    if (m_pkt_ready | output_empty) begin
-      o_beat.data[511:256] <= skid_empty ? push_beat.data[511:256] : s_beat.data[511:256];
-      o_beat.keep <= skid_empty ? push_beat.keep : s_beat.keep;
-      o_beat.start <= skid_empty ? push_beat.start : s_beat.start;
-      o_beat.dest <= skid_empty ? push_beat.dest : s_beat.dest;
-      o_beat.tag <= skid_empty ? push_beat.tag : s_beat.tag;
-      o_beat.count <= skid_empty ? push_beat.count : s_beat.count;
-    end
-    if (!s_valid) s_beat.data[255:0] <= push_beat.data[255:0];
-    if (skid_empty) begin
-      s_beat.data[511:256] <= push_beat.data[511:256];
-      s_beat.keep <= push_beat.keep;
-      s_beat.start <= push_beat.start;
-      s_beat.dest <= push_beat.dest;
-      s_beat.tag <= push_beat.tag;
-      s_beat.count <= push_beat.count;
+  // output entries
+  // The two beat registers form a FIFO. Each loads on its own registered
+  // write enable, and the link shows the entry at the registered head, so
+  // the ready pin reaches only the pointer and count flops. The show
+  // selects are kept per slot and qualified with the slots that the entry
+  // fills, so the copies differ and synthesis keeps them apart. A slot that
+  // is not filled is zero in the entry, so it is still zero on the link.
+  // The operand half of each slot has its own select, also cleared while
+  // no beat is valid, so the two copies differ.
+  logic [1:0]       load_entry;
+  logic [1:0]       fill_at;
+  logic [1:0]       head_at;
+  logic             pop;
+  logic [1:0]       fill_at_next;
+  logic [1:0]       head_at_next;
+  logic [1:0]       occupancy_next;
+  logic             push_ready_next;
+  logic [3:0]       push_fill;
+  logic [3:0]       entry_fill [2];
+  logic [3:0]       entry_fill_next [2];
+  logic [3:0][1:0]  show;
+  logic [3:0][1:0]  show_operand;
+  link_beat_t       entry_beat [2];
+
+  for (genvar k = 0; k < 2; k++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (load_entry[k]) entry_beat[k] <= push_beat;
     end
   end
+
+  assign pop = m_pkt_ready & ~stage_empty;
+  assign fill_at_next = push ? {fill_at[0], fill_at[1]} : fill_at;
+  assign head_at_next = pop ? {head_at[0], head_at[1]} : head_at;
+  assign push_fill = {second_full, second, first_full, 1'b1};
+
+  always_comb begin
+    occupancy_next = occupancy;
+    if (push & ~pop) occupancy_next = occupancy + 2'd1;
+    if (pop & ~push) occupancy_next = occupancy - 2'd1;
+    for (int k = 0; k < 2; k++) begin
+      entry_fill_next[k] = load_entry[k] ? push_fill : entry_fill[k];
+    end
+  end
+
+  assign push_ready_next = push_after & (occupancy_next != 2'd2);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       m_pkt_valid <= 1'b0;
-      s_valid <= 1'b0;
-      output_empty <= 1'b1;
-      skid_empty <= 1'b1;
       occupancy <= '0;
       push_ready <= 1'b0;
+      fill_at <= 2'b01;
+      head_at <= 2'b01;
+      load_entry <= '0;
+      entry_fill <= '{default: '0};
+      show <= '0;
+      show_operand <= '0;
     end else begin
-      // Take the enable of the stage flags from the beat count, so that
-      // they are not left at the far end of the wide enable tree.
-      if (m_pkt_ready | stage_empty) begin
-        m_pkt_valid <= s_valid | push;
-        s_valid <= 1'b0;
-      end else if (push) begin
-        s_valid <= 1'b1;
+      m_pkt_valid <= occupancy_next != 2'd0;
+      occupancy <= occupancy_next;
+      push_ready <= push_ready_next;
+      fill_at <= fill_at_next;
+      head_at <= head_at_next;
+      load_entry <= fill_at_next & {2{push_ready_next}};
+      entry_fill <= entry_fill_next;
+      for (int slot = 0; slot < 4; slot++) begin
+        for (int k = 0; k < 2; k++) begin
+          show[slot][k] <= head_at_next[k] & entry_fill_next[k][slot];
+          show_operand[slot][k] <= head_at_next[k] & entry_fill_next[k][slot] & (occupancy_next != 2'd0);
+        end
       end
+    end
+  end
 
-      // Keep inverted copies of both flags for the upper half of the beat.
-      // Their inputs differ, so synthesis does not merge them with the
-      // flags they copy. The count of beats held and the next push decision
-      // load on the same enable.
-      if (m_pkt_ready | stage_empty) begin
-        output_empty <= skid_empty & ~push;
-        skid_empty <= 1'b1;
-        occupancy <= {1'b0, ~skid_empty | push};
-        push_ready <= push_after;
-      end else begin
-        if (push) skid_empty <= 1'b0;
-        occupancy <= 2'd1 + {1'b0, ~skid_empty | push};
-        push_ready <= skid_empty & ~push & push_after;
+  // show the head entry, the sideband of each half with its first slot
+  always_comb begin
+    m_pkt_data = '0;
+    m_pkt_keep = '0;
+    m_pkt_start = '0;
+    m_pkt_dest = '0;
+    m_pkt_tag = '0;
+    m_pkt_count = '0;
+    for (int k = 0; k < 2; k++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        m_pkt_data[128 * slot +: 64] = m_pkt_data[128 * slot +: 64]
+                                     | (entry_beat[k].data[128 * slot +: 64] & {64{show_operand[slot][k]}});
+        m_pkt_data[128 * slot + 64 +: 64] = m_pkt_data[128 * slot + 64 +: 64]
+                                          | (entry_beat[k].data[128 * slot + 64 +: 64] & {64{show[slot][k]}});
+      end
+      for (int h = 0; h < 2; h++) begin
+        logic shown;
+        shown = show[2 * h][k];
+        m_pkt_keep[h] = m_pkt_keep[h] | (entry_beat[k].keep[h] & shown);
+        m_pkt_start[h] = m_pkt_start[h] | (entry_beat[k].start[h] & shown);
+        m_pkt_dest[16 * h +: 16] = m_pkt_dest[16 * h +: 16] | (entry_beat[k].dest[16 * h +: 16] & {16{shown}});
+        m_pkt_tag[8 * h +: 8] = m_pkt_tag[8 * h +: 8] | (entry_beat[k].tag[8 * h +: 8] & {8{shown}});
+        m_pkt_count[4 * h +: 4] = m_pkt_count[4 * h +: 4] | (entry_beat[k].count[4 * h +: 4] & {4{shown}});
       end
     end
   end
 
   assign stage_empty = occupancy == 2'd0;
-
-  assign m_pkt_data = o_beat.data;
-  assign m_pkt_keep = o_beat.keep;
-  assign m_pkt_start = o_beat.start;
-  assign m_pkt_dest = o_beat.dest;
-  assign m_pkt_tag = o_beat.tag;
-  assign m_pkt_count = o_beat.count;
 
 endmodule

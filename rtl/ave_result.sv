@@ -61,6 +61,7 @@ module ave_result
   logic                   status_source;
   logic [SLOT_W-1:0]      picked;
   logic [SLOTS/8-1:0]     group_pending;
+  logic [SLOTS/8-1:0]     group_lowest;
   logic [SLOTS/8-1:0][2:0] group_first;
   logic                   info_wait;
   logic                   info_clk;
@@ -73,6 +74,7 @@ module ave_result
   logic [2:0]             issue_line;
   logic [1:0]             land_line;
   logic [3:0]             land_select;
+  logic [3:0]             land_select_next;
   logic                   issue_open;
 
   // reads in flight
@@ -84,7 +86,8 @@ module ave_result
   logic                        push;
   logic                        rewind;
   logic                        batch_end;
-  logic [BANKS-1:0]            lane_enable;
+  logic [BANKS-1:0]            lane_enable_next;
+  logic [BANKS-1:0]            read_select;
 
   // output stage
   line_t                  incoming;
@@ -111,17 +114,27 @@ module ave_result
 
   // pick the lowest complete slot in two levels of eight
   always_comb begin
+    logic seen;
+    seen = 1'b0;
     for (int g = 0; g < SLOTS / 8; g++) begin
       group_pending[g] = |complete_pending[8*g +: 8];
       group_first[g] = first_of_eight(complete_pending[8*g +: 8]);
+      group_lowest[g] = group_pending[g] & ~seen;
+      seen = seen | group_pending[g];
     end
     picked[SLOT_W-1:3] = first_of_eight(group_pending);
-    picked[2:0] = group_first[picked[SLOT_W-1:3]];
+    picked[2:0] = '0;
+    for (int g = 0; g < SLOTS / 8; g++) begin
+      picked[2:0] = picked[2:0] | (group_first[g] & {3{group_lowest[g]}});
+    end
   end
 
   // The pick is registered, and the take, the line 0 read and the batch
   // table's clear follow from the flops in the next cycle. The taken slot's
   // complete bit is still set in that cycle, so no pick is made in it.
+  // batch_slot loads in every idle cycle, so its enable does not wait for
+  // the OR of all complete bits. Before the take it only sets which batch
+  // the scatter writes first.
   assign pick_valid = ~active & ~take_valid & (|complete_pending);
   assign take_slot = batch_slot;
   assign info_slot = batch_slot;
@@ -132,7 +145,7 @@ module ave_result
       batch_slot <= '0;
     end else begin
       take_valid <= pick_valid;
-      if (pick_valid) begin
+      if (!active && !take_valid) begin
         batch_slot <= picked;
       end
     end
@@ -233,14 +246,15 @@ module ave_result
     end
   end
 
+  assign land_select_next = take_valid ? 4'b0001 : (push_line ? {land_select[2:0], land_select[3]} : land_select);
+
   always_ff @(posedge clk) begin
     if (take_valid) begin
       land_line <= 2'd0;
-      land_select <= 4'b0001;
     end else if (push_line) begin
       land_line <= land_line + 2'd1;
-      land_select <= {land_select[2:0], land_select[3]};
     end
+    land_select <= land_select_next;
   end
 
   // free the slot once its last line is in the output stage
@@ -273,23 +287,35 @@ module ave_result
   assign status_take = push_status;
   assign push = push_line | push_status;
 
-  // Zero holes and elements past the last beat. The line is selected by a
-  // one-hot copy of land_line to keep the lane enables shallow.
+  // Zero holes and elements past the last beat, with one registered
+  // select per bank. It is formed from the next line and active state, so
+  // the bank data waits for a flop and one gate. It uses batch_mask as
+  // registered, which is loaded in the cycle after the take, because no line
+  // can land before the third cycle after the take.
   always_comb begin
     for (int i = 0; i < BANKS; i++) begin
-      lane_enable[i] = 1'b0;
+      lane_enable_next[i] = 1'b0;
       for (int l = 0; l < 4; l++) begin
-        lane_enable[i] = lane_enable[i] | (land_select[l] & batch_mask[8*l + i]);
+        lane_enable_next[i] = lane_enable_next[i] | (land_select_next[l] & batch_mask[8*l + i]);
       end
     end
   end
 
-  // The line is chosen by a flop alone, so the wide data does not wait for
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_select <= '0;
+    end else begin
+      read_select <= lane_enable_next & {BANKS{active_next}};
+    end
+  end
+
+  // The line is chosen by flops alone, so the wide data does not wait for
   // the push decision. A line that is not pushed is never marked valid, so
-  // its content does not matter.
+  // its content does not matter. read_select is low whenever status_source
+  // is high, so the two terms are simply ORed.
   always_comb begin
     for (int i = 0; i < BANKS; i++) begin
-      incoming.data[i] = status_source ? status_line[64*i +: 64] : (ret_rd_data[i] & {64{lane_enable[i]}});
+      incoming.data[i] = (status_line[64*i +: 64] & {64{status_source}}) | (ret_rd_data[i] & {64{read_select[i]}});
     end
     incoming.tag = status_source ? status_tag : batch_tag;
     incoming.line = status_source ? 2'd0 : land_line;
@@ -347,5 +373,8 @@ module ave_result
   assign m_res_line = result.line;
   assign m_res_last = result.last;
   assign m_res_kind = result.kind;
+
+  // no line lands in the cycle after batch_mask loads
+  assert property (@(posedge clk) disable iff (rst) !info_wait || !read_valid[1]);
 
 endmodule

@@ -80,6 +80,9 @@ module ave_scatter
   logic                               valid_sampled;
   logic                               input_clk;
   logic [TAG_W-1:0]                   input_tag;
+  logic [15:0]                        tag_low;
+  logic [15:0]                        tag_high;
+  logic [15:0]                        group_outstanding;
   logic                               outstanding;
   logic                               held;
   logic [1:0]                         held_age;
@@ -119,6 +122,10 @@ module ave_scatter
   logic [ENTRIES-1:0]                 entry_done;
   logic [ENTRIES-1:0]                 entry_valid_next;
   logic [ENTRIES-1:0]                 target_next;
+  logic [ENTRIES-1:0]                 target_if_read;
+  logic [ENTRIES-1:0]                 target_if_idle;
+  logic [ENTRIES-1:0]                 valid_if_read;
+  logic [ENTRIES-1:0]                 valid_if_idle;
   logic [ENTRIES-1:0][3:0]            entry_lines;
   logic                               all_valid;
   packet_map_t                        entry_map_source;
@@ -128,6 +135,9 @@ module ave_scatter
   // steering
   logic [ENTRIES-1:0][BANKS-1:0][LANES-1:0] entry_head;
   logic [ENTRIES-1:0][BANKS-1:0][LANES-1:0] entry_second;
+  logic [ENTRIES-1:0][BANKS-1:0]            entry_more;
+  logic [ENTRIES-1:0][BANKS-1:0]            entry_third;
+  logic [ENTRIES-1:0][BANKS-1:0]            first_more;
   logic [ENTRIES-1:0][BANKS-1:0]            entry_request;
   logic [ENTRIES-1:0][BANKS-1:0]            entry_wins;
   logic [ENTRIES-1:0][BANKS-1:0]            entry_grant;
@@ -163,9 +173,15 @@ module ave_scatter
     .gated_clk (input_clk)
   );
 
+  // Keep the tag also as two one-hot halves, so the outstanding lookup has
+  // no wide select tree. The decode is the only logic in front of the flops.
   always_ff @(posedge input_clk) begin
     input_tag <= s_rsp_tag;
     stage_data[0] <= s_rsp_data;
+    for (int i = 0; i < 16; i++) begin
+      tag_low[i] <= s_rsp_tag[3:0] == 4'(i);
+      tag_high[i] <= s_rsp_tag[7:4] == 4'(i);
+    end
   end
 
   // The packetizer qualifies the tag with rsp_valid, so it comes straight
@@ -175,7 +191,13 @@ module ave_scatter
 
   // Accept or drop on the packet tag. The counter events are registered,
   // since the tag lookup is deep, and reach the counters one cycle later.
-  assign outstanding = tag_outstanding[input_tag];
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      group_outstanding[g] = |(tag_outstanding[16*g +: 16] & tag_low);
+    end
+  end
+
+  assign outstanding = |(group_outstanding & tag_high);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -327,16 +349,24 @@ module ave_scatter
   end
 
   // Keep the lowest free entry in flops, taken from the next entry state,
-  // since the allocate signal fans out to the whole entry.
+  // since the allocate signal fans out to the whole entry. Both outcomes of
+  // ret_rd_valid are formed and selected last, since it arrives late.
   always_comb begin
-    target_next = '0;
+    target_if_read = '0;
+    target_if_idle = '0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (!entry_valid_next[e]) begin
-        target_next = '0;
-        target_next[e] = 1'b1;
+      if (!valid_if_read[e]) begin
+        target_if_read = '0;
+        target_if_read[e] = 1'b1;
+      end
+      if (!valid_if_idle[e]) begin
+        target_if_idle = '0;
+        target_if_idle[e] = 1'b1;
       end
     end
   end
+
+  assign target_next = ret_rd_valid ? target_if_read : target_if_idle;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -425,6 +455,25 @@ module ave_scatter
     for (int e = 0; e < ENTRIES; e++) begin
       for (int b = 0; b < BANKS; b++) begin
         entry_second[e][b] = lowest_lane(entry_pending[e] & entry_bank_lanes[e][b] & ~entry_head[e][b]);
+        entry_third[e][b] = |(entry_pending[e] & entry_bank_lanes[e][b] & ~entry_head[e][b] & ~entry_second[e][b]);
+        first_more[e][b] = |(entry_pending[e] & entry_bank_lanes[e][b]);
+      end
+    end
+  end
+
+  // Keep in a flop whether a pending lane is left behind the head, so the
+  // arbitration does not wait for the head flops, which also drive the wide
+  // data select. A grant on another bank never removes a lane of this bank,
+  // so the flag only changes when the head moves. A new entry has no head
+  // yet and uses its pending lanes directly.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (entry_alloc[e]) begin
+          entry_more[e][b] <= 1'b0;
+        end else if (entry_grant[e][b] || entry_new[e]) begin
+          entry_more[e][b] <= entry_third[e][b];
+        end
       end
     end
   end
@@ -436,7 +485,7 @@ module ave_scatter
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       for (int b = 0; b < BANKS; b++) begin
-        request_kept[e][b] = (entry_grant[e][b] | entry_new[e]) ? |entry_second[e][b] : entry_request[e][b];
+        request_kept[e][b] = entry_new[e] ? first_more[e][b] : (entry_grant[e][b] ? entry_more[e][b] : entry_request[e][b]);
         request_next[e][b] = ~entry_alloc[e] & request_kept[e][b];
       end
     end
@@ -509,13 +558,15 @@ module ave_scatter
       lane_granted[e] = '0;
       for (int b = 0; b < BANKS; b++) begin
         lane_granted[e] = lane_granted[e] | (entry_head[e][b] & {LANES{entry_grant[e][b]}});
-        entry_done[e] = entry_done[e] & (entry_wins[e][b] ? ~(|entry_second[e][b]) : ~entry_request[e][b]);
+        entry_done[e] = entry_done[e] & (entry_wins[e][b] ? ~entry_more[e][b] : ~entry_request[e][b]);
       end
     end
   end
 
   // entry state, held while a line read takes the banks
-  assign entry_valid_next = (entry_valid & ~(entry_done & {ENTRIES{~ret_rd_valid}})) | entry_alloc;
+  assign valid_if_read = entry_valid | entry_alloc;
+  assign valid_if_idle = (entry_valid & ~entry_done) | entry_alloc;
+  assign entry_valid_next = ret_rd_valid ? valid_if_read : valid_if_idle;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -553,8 +604,8 @@ module ave_scatter
   // next edge, counting a capture whenever ready is high. Both outcomes of
   // ret_rd_valid are formed and selected last, since it arrives late.
   assign input_next = stage_full_next[0] | s_rsp_ready;
-  assign entries_full_if_read = &(entry_valid | entry_alloc);
-  assign entries_full = &((entry_valid & ~entry_done) | entry_alloc);
+  assign entries_full_if_read = &valid_if_read;
+  assign entries_full = &valid_if_idle;
   assign ready_next = ~(input_next & (&stage_full_next[STAGES-1:1]) & (ret_rd_valid ? entries_full_if_read : entries_full));
 
   // staged lanes of the line that the result unit asks for
@@ -582,6 +633,14 @@ module ave_scatter
 
   always_ff @(posedge clk) begin
     line_busy <= busy_next;
+  end
+
+  // the flag follows the lanes behind the head
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_check
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      assert property (@(posedge clk) disable iff (rst)
+        !entry_valid[e] || entry_new[e] || entry_more[e][b] == |entry_second[e][b]);
+    end
   end
 
 endmodule

@@ -18,7 +18,7 @@ module ave_sorter
   output logic                        cmd_valid,
   output logic [11:0]                 cmd,
   output logic [15:0]                 cmd_tag,
-  input  logic                        cmd_ready,
+  input  logic                        status_busy,
 
   // batch table
   input  logic                        slot_available,
@@ -114,12 +114,9 @@ module ave_sorter
   logic              last_last;
   logic              last_cut;
   logic              last_kind;
-  logic  [15:0]      last_tag;
-  logic  [11:0]      last_cmd;
   logic  [1:0][15:0] next_dest;
   logic  beat_q_valid;
   logic  spare_valid;
-  logic  read_index;
   logic  write_index;
   logic  ready_q;
   logic  take_beat;
@@ -134,11 +131,15 @@ module ave_sorter
   logic  head_last;
   logic  head_cut;
   logic  head_kind;
+  logic  [1:0]  head_select;
   logic  [15:0] head_tag;
   logic  [11:0] head_cmd;
 
   // batch state
   logic              batch_open;
+  logic              need_slot_q;
+  logic              head_first_next;
+  logic              batch_open_next;
   logic [SLOT_W-1:0] batch_slot;
   logic [3:0]        beat_count;
   logic [5:0]        batch_size;
@@ -162,6 +163,9 @@ module ave_sorter
   logic [1:0]                               snap_wr;
   logic [1:0]                               snap_rd;
   logic [2:0]                               snap_count;
+  logic [2:0]                               snap_count_next;
+  logic                                     snap_four;
+  logic                                     push_at_three;
   logic                                     snap_full;
   builder_mask_t                            head_done;
   logic [SNAPSHOTS-1:0]                     snap_write;
@@ -182,6 +186,7 @@ module ave_sorter
   logic [INDEX_W-1:0] index1;
   logic               batch_beat;
   logic               need_slot;
+  logic               cmd_ready;
   logic               go;
   logic [SLOT_W-1:0]  current_slot;
   builder_mask_t      hit0;
@@ -193,6 +198,8 @@ module ave_sorter
   builder_mask_t      oldest;
   logic               limit_one;
   logic               limit_two;
+  logic               limit_three;
+  logic               limit_four;
   logic               count_full;
   logic               count_almost_full;
   logic               any_hit0;
@@ -230,75 +237,107 @@ module ave_sorter
   assign index1 = {beat_count, 1'b1};
 
   // configuration beats
+  // The configuration takes a command on the same rule from its own copy of
+  // the inputs, so the ready does not make a round trip between the units.
   assign cmd_valid = beat_q_valid & head_kind;
   assign cmd = head_cmd;
   assign cmd_tag = head_tag;
+  assign cmd_ready = ~(status_busy & head_cmd[1]);
 
   // batch beat gating
   assign batch_beat = beat_q_valid & ~head_kind;
-  assign need_slot = head_first & ~batch_open;
+  assign need_slot = need_slot_q;
   assign go = batch_beat & ~snap_full & (~need_slot | slot_available);
   assign current_slot = batch_open ? batch_slot : slot_free;
 
   // The destinations of the next head are compared with the builders one
-  // cycle before it is stepped, so a hit needs only the open bit. The compare
-  // is made for the head that stays and for the beat that replaces it, and a
-  // builder opened in this step is matched against the element that opened it.
-  builder_mask_t match0_q;
-  builder_mask_t match1_q;
-  builder_mask_t opened0;
-  builder_mask_t opened1;
-  logic          same_pair_q;
+  // cycle before it is stepped, so a hit needs only the open bit. A builder
+  // opened in this step is matched against the element that opened it.
+  //
+  // Every match bit is kept twice, once for a head that is loaded and once
+  // for a head that stays, and the registered load selects between them.
+  // This keeps the late step decision off the match registers. A builder
+  // that is not open can only be opened by element 0 when it is the lowest
+  // free one, and by element 1 when it is the highest, so the opening
+  // element is known before the step. Closed builders ignore their bits.
+  builder_mask_t match0;
+  builder_mask_t match1;
+  builder_mask_t match0_load_q;
+  builder_mask_t match1_load_q;
+  builder_mask_t match0_stay_q;
+  builder_mask_t match1_stay_q;
+  builder_mask_t by_first;
+  logic          loaded_q;
+  logic          same_pair;
+  logic          same_pair_load_q;
+  logic          same_pair_stay_q;
   logic          next0_as0;
   logic          next0_as1;
   logic          next1_as0;
   logic          next1_as1;
 
-  assign opened0 = take0 & ~hit0;
-  assign opened1 = take1 & ~take0 & ~hit1;
   assign next0_as0 = next_dest[0] == element0.dest;
   assign next0_as1 = next_dest[0] == element1.dest;
   assign next1_as0 = next_dest[1] == element0.dest;
   assign next1_as1 = next_dest[1] == element1.dest;
+  assign by_first = free_low & (~free_high | {BUILDERS{opens0}});
+
+  assign match0 = loaded_q ? match0_load_q : match0_stay_q;
+  assign match1 = loaded_q ? match1_load_q : match1_stay_q;
+  assign same_pair = loaded_q ? same_pair_load_q : same_pair_stay_q;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < BUILDERS; k++) begin
-      logic next0;
-      logic next1;
-      logic stay0;
-      logic stay1;
-      if (opened0[k]) begin
-        next0 = next0_as0;
-        next1 = next1_as0;
-        stay0 = 1'b1;
-        stay1 = same_pair_q;
-      end else if (opened1[k]) begin
-        next0 = next0_as1;
-        next1 = next1_as1;
-        stay0 = same_pair_q;
-        stay1 = 1'b1;
+      if (open[k]) begin
+        match0_load_q[k] <= builder_dest[k] == next_dest[0];
+        match1_load_q[k] <= builder_dest[k] == next_dest[1];
+        match0_stay_q[k] <= match0[k];
+        match1_stay_q[k] <= match1[k];
+      end else if (by_first[k]) begin
+        match0_load_q[k] <= next0_as0;
+        match1_load_q[k] <= next1_as0;
+        match0_stay_q[k] <= 1'b1;
+        match1_stay_q[k] <= same_pair;
       end else begin
-        next0 = builder_dest[k] == next_dest[0];
-        next1 = builder_dest[k] == next_dest[1];
-        stay0 = match0_q[k];
-        stay1 = match1_q[k];
+        match0_load_q[k] <= next0_as1;
+        match1_load_q[k] <= next1_as1;
+        match0_stay_q[k] <= same_pair;
+        match1_stay_q[k] <= 1'b1;
       end
-      match0_q[k] <= head_load ? next0 : stay0;
-      match1_q[k] <= head_load ? next1 : stay1;
     end
-    if (head_load) same_pair_q <= next_dest[0] == next_dest[1];
+    loaded_q <= head_load;
+    same_pair_load_q <= next_dest[0] == next_dest[1];
+    same_pair_stay_q <= same_pair;
   end
 
   // match both destinations against the open builders
   always_comb begin
     for (int k = 0; k < BUILDERS; k++) begin
-      hit0[k] = open[k] & match0_q[k];
-      hit1[k] = open[k] & match1_q[k];
+      hit0[k] = open[k] & match0[k];
+      hit1[k] = open[k] & match1[k];
     end
   end
 
-  assign limit_one = limit == 4'd1;
-  assign limit_two = limit == 4'd2;
+  // The small limits are decoded from the command as the configuration
+  // takes it, so they change in the same cycle as limit and the compare stays
+  // out of the step. Values 0 and 9 to 15 are taken as 8.
+  logic [3:0] limit_set;
+
+  assign limit_set = (head_cmd[11:8] == 4'd0 || head_cmd[11:8] > 4'd8) ? 4'd8 : head_cmd[11:8];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      limit_one <= 1'b0;
+      limit_two <= 1'b0;
+      limit_three <= 1'b0;
+      limit_four <= 1'b0;
+    end else if (cmd_valid & cmd_ready & head_cmd[0]) begin
+      limit_one <= limit_set == 4'd1;
+      limit_two <= limit_set == 4'd2;
+      limit_three <= limit_set == 4'd3;
+      limit_four <= limit_set == 4'd4;
+    end
+  end
   assign count_full = open_count == 4'(N_BUILDERS);
   assign count_almost_full = open_count == 4'(N_BUILDERS - 1);
   assign free_low = lowest_bit(~open);
@@ -330,7 +369,7 @@ module ave_sorter
   // An element that finds no free builder evicts only when it is the first
   // element stepped in its cycle, so the eviction never meets another update.
   // Element 1 then waits one cycle with element 0 marked done.
-  assign same_dest = do0 & same_pair_q;
+  assign same_dest = do0 & same_pair;
   assign join1 = same_dest ? ~close0 : any_hit1;
   assign act1 = go & head_valid1 & ~evict0;
 
@@ -413,11 +452,6 @@ module ave_sorter
   // limit only changes on a configuration beat, when no builder is open.
   builder_mask_t short_three;
   builder_mask_t short_four;
-  logic          limit_three;
-  logic          limit_four;
-
-  assign limit_three = limit == 4'd3;
-  assign limit_four = limit == 4'd4;
 
   always_comb begin
     for (int k = 0; k < BUILDERS; k++) begin
@@ -443,8 +477,7 @@ module ave_sorter
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < BUILDERS; k++) begin
-      if (opened0[k]) builder_dest[k] <= element0.dest;
-      else if (opened1[k]) builder_dest[k] <= element1.dest;
+      if (!open[k]) builder_dest[k] <= by_first[k] ? element0.dest : element1.dest;
       if (take0[k] | take1[k]) builder_count[k] <= count_next[k];
       for (int n = 0; n < 8; n++) begin
         if (write0[k][n]) builder_index[k][n] <= index0;
@@ -465,18 +498,23 @@ module ave_sorter
   end
 
   // Two entries behind a registered ready keep the late step decision off the
-  // FIFO and off the entry enables. The head is entry read_index and the
-  // spare the other one, and a beat is written at write_index.
+  // FIFO and off the entry enables. The head is the entry that head_select
+  // picks and the spare the other one, and a beat is written at write_index.
   beat_t entry [2];
 
   assign beat_ready = ready_q & ~host_active;
   assign take_beat = beat_valid & beat_ready;
   assign head_load = ~beat_q_valid | beat_done;
-  assign beat_q = entry[read_index];
+
+  // The head entry is selected one-hot. Bit 1 drives the wide beat select
+  // and bit 0 the tag and command, so these stay off the large buffer tree.
+  assign beat_q = head_select[1] ? entry[1] : entry[0];
+  assign head_tag = head_select[0] ? entry[0].batch_tag : entry[1].batch_tag;
+  assign head_cmd = head_select[0] ? entry[0].element[0].operand[11:0] : entry[1].element[0].operand[11:0];
 
   // The spare entry always holds the last beat taken, so the fields that the
   // next step needs early are kept in their own register, which is loaded on
-  // every take and needs no read_index select.
+  // every take and needs no head select.
   always_ff @(posedge clk) begin
     if (take_beat) begin
       last_dest <= {beat.element[1].dest, beat.element[0].dest};
@@ -485,8 +523,6 @@ module ave_sorter
       last_last <= beat.last;
       last_cut <= beat.cut;
       last_kind <= beat.kind;
-      last_tag <= beat.batch_tag;
-      last_cmd <= beat.element[0].operand[11:0];
     end
   end
 
@@ -515,12 +551,10 @@ module ave_sorter
     if (head_load) begin
       head_valid0 <= spare_valid ? last_valid[0] : beat.element[0].valid;
       head_valid1 <= spare_valid ? last_valid[1] : beat.element[1].valid;
-      head_first <= spare_valid ? last_first : beat.first;
+      head_first <= head_first_next;
       head_last <= spare_valid ? last_last : beat.last;
       head_cut <= spare_valid ? last_cut : beat.cut;
       head_kind <= spare_valid ? last_kind : beat.kind;
-      head_tag <= spare_valid ? last_tag : beat.batch_tag;
-      head_cmd <= spare_valid ? last_cmd : beat.element[0].operand[11:0];
     end
   end
 
@@ -528,7 +562,7 @@ module ave_sorter
     if (rst) begin
       beat_q_valid <= 1'b0;
       spare_valid <= 1'b0;
-      read_index <= 1'b0;
+      head_select <= 2'b01;
       write_index <= 1'b0;
       ready_q <= 1'b0;
       first_done <= 1'b0;
@@ -542,7 +576,7 @@ module ave_sorter
         spare_valid <= spare_valid | take_beat;
         ready_q <= ~(spare_valid | take_beat);
       end
-      if (beat_q_valid & beat_done) read_index <= ~read_index;
+      if (beat_q_valid & beat_done) head_select <= {head_select[0], head_select[1]};
       if (take_beat) write_index <= ~write_index;
       if (consume) first_done <= 1'b0;
       else if (do0) first_done <= 1'b1;
@@ -551,6 +585,16 @@ module ave_sorter
   end
 
   // batch state
+  // The slot need of the head is registered from the next head and batch
+  // state, which keeps batch_open and head_first off the step decision.
+  assign head_first_next = head_load ? (spare_valid ? last_first : beat.first) : head_first;
+  assign batch_open_next = ~batch_end & (slot_alloc | batch_open);
+
+  always_ff @(posedge clk) begin
+    if (rst) need_slot_q <= 1'b0;
+    else need_slot_q <= head_first_next & ~batch_open_next;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       batch_open <= 1'b0;
@@ -701,57 +745,91 @@ module ave_sorter
     assign snap_slot[e] = slot_q;
   end
 
-  assign snap_full = snap_count + 3'(push_q) >= 3'(SNAPSHOTS);
+  // The queue is full with four entries, or three and a push on its way. Both
+  // cases are registered, which keeps the adder and push_q off slot_alloc and go.
+  assign snap_full = snap_four | push_at_three;
 
   // drain the head snapshot in close order: element 0, element 1, batch end
-  builder_mask_t   entry_pick [SNAPSHOTS];
-  logic            entry_single [SNAPSHOTS];
-  descriptor_t     entry_desc [SNAPSHOTS];
-  builder_mask_t   pick;
-  logic            entry_last;
-  logic            desc_load;
-  descriptor_t     desc_next;
+  function automatic logic [BUILDERS:0] choose(input builder_mask_t first, input builder_mask_t second,
+                                               input builder_mask_t last, input builder_mask_t done);
+    builder_mask_t left_first;
+    builder_mask_t left_second;
+    builder_mask_t left_last;
+    builder_mask_t left;
+    builder_mask_t chosen;
+    left_first = first & ~done;
+    left_second = second & ~done;
+    left_last = last & ~done;
+    if (|left_first) left = left_first;
+    else if (|left_second) left = left_second;
+    else left = left_last;
+    chosen = lowest_bit(left);
+    choose = {~|((left_first | left_second | left_last) & ~chosen), chosen};
+  endfunction
 
-  // Every entry finds its next builder as if it were the head, so the read
-  // pointer only selects the finished descriptor.
+  logic [SNAPSHOTS-1:0] read_select;
+  logic [SNAPSHOTS-1:0] read_select_next;
+  builder_mask_t        head_done_next;
+  logic [BUILDERS:0]    choice_next;
+  builder_mask_t        pick;
+  logic                 entry_last;
+  logic                 desc_load;
+  descriptor_t          entry_desc [SNAPSHOTS];
+  descriptor_t          desc_next;
+
+  assign desc_load = (snap_count != 3'd0) & (~desc_valid | desc_ready);
+  assign snap_count_next = snap_count + 3'(push_q) - 3'(desc_load & entry_last);
+
+  // The builder that the head snapshot sends next is chosen a cycle ahead,
+  // from the entries, done mask and select as they will be after this edge,
+  // so the descriptor read only sees registered selects. The choice is made
+  // for a load and for a hold, so desc_ready only selects the result. The
+  // reset is left out because the queue is empty after it.
+  builder_mask_t        head_done_load;
+  logic [SNAPSHOTS-1:0] read_select_load;
+  logic [BUILDERS:0]    choice_load;
+  logic [BUILDERS:0]    choice_hold;
+
+  assign head_done_load = entry_last ? '0 : head_done | pick;
+  assign read_select_load = entry_last ? {read_select[SNAPSHOTS-2:0], read_select[SNAPSHOTS-1]} : read_select;
+
   always_comb begin
+    choice_load = '0;
+    choice_hold = '0;
     for (int e = 0; e < SNAPSHOTS; e++) begin
-      builder_mask_t left_first;
-      builder_mask_t left_second;
-      builder_mask_t left_last;
-      builder_mask_t left;
-      left_first = snap_first[e] & ~head_done;
-      left_second = snap_second[e] & ~head_done;
-      left_last = snap_last[e] & ~head_done;
-      if (|left_first) left = left_first;
-      else if (|left_second) left = left_second;
-      else left = left_last;
-      entry_pick[e] = lowest_bit(left);
-      entry_single[e] = ~|((left_first | left_second | left_last) & ~entry_pick[e]);
+      builder_mask_t first;
+      builder_mask_t second;
+      builder_mask_t last;
+      first = snap_write[e] ? push_first_q : snap_first[e];
+      second = snap_write[e] ? push_second_q : snap_second[e];
+      last = snap_write[e] ? push_last_q : snap_last[e];
+      choice_load = choice_load | (choose(first, second, last, head_done_load) & {(BUILDERS + 1){read_select_load[e]}});
+      choice_hold = choice_hold | (choose(first, second, last, head_done) & {(BUILDERS + 1){read_select[e]}});
+    end
+  end
+
+  assign head_done_next = desc_load ? head_done_load : head_done;
+  assign read_select_next = desc_load ? read_select_load : read_select;
+  assign choice_next = desc_load ? choice_load : choice_hold;
+
+  always_ff @(posedge clk) begin
+    {entry_last, pick} <= choice_next;
+  end
+
+  // read the chosen builder of every entry, then select the head
+  always_comb begin
+    desc_next = '0;
+    for (int e = 0; e < SNAPSHOTS; e++) begin
       entry_desc[e] = '0;
       entry_desc[e].slot = snap_slot[e];
       for (int k = 0; k < BUILDERS; k++) begin
-        entry_desc[e].dest = entry_desc[e].dest | (snap_dest[e][k] & {16{entry_pick[e][k]}});
-        entry_desc[e].count = entry_desc[e].count | (snap_count_field[e][k] & {4{entry_pick[e][k]}});
-        entry_desc[e].index = entry_desc[e].index | (snap_index[e][k] & {(8 * INDEX_W){entry_pick[e][k]}});
+        entry_desc[e].dest = entry_desc[e].dest | (snap_dest[e][k] & {16{pick[k]}});
+        entry_desc[e].count = entry_desc[e].count | (snap_count_field[e][k] & {4{pick[k]}});
+        entry_desc[e].index = entry_desc[e].index | (snap_index[e][k] & {(8 * INDEX_W){pick[k]}});
       end
-    end
-  end
-
-  // select the head entry with a one-hot copy of snap_rd
-  logic [SNAPSHOTS-1:0] read_select;
-
-  always_comb begin
-    pick = '0;
-    entry_last = 1'b0;
-    desc_next = '0;
-    for (int e = 0; e < SNAPSHOTS; e++) begin
-      pick = pick | (entry_pick[e] & {BUILDERS{read_select[e]}});
-      entry_last = entry_last | (entry_single[e] & read_select[e]);
       desc_next = desc_next | (entry_desc[e] & {$bits(descriptor_t){read_select[e]}});
     end
   end
-  assign desc_load = (snap_count != 3'd0) & (~desc_valid | desc_ready);
 
   always_ff @(posedge clk) begin
     if (desc_load) desc <= desc_next;
@@ -759,23 +837,56 @@ module ave_sorter
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      head_done <= '0;
+      read_select <= SNAPSHOTS'(1);
       desc_valid <= 1'b0;
       snap_wr <= '0;
       snap_rd <= '0;
-      read_select <= SNAPSHOTS'(1);
       snap_count <= '0;
-      head_done <= '0;
+      snap_four <= 1'b0;
+      push_at_three <= 1'b0;
     end else begin
+      head_done <= head_done_next;
+      read_select <= read_select_next;
       if (~desc_valid | desc_ready) desc_valid <= snap_count != 3'd0;
       if (push_q) snap_wr <= (snap_wr == 2'(SNAPSHOTS - 1)) ? 2'd0 : snap_wr + 2'd1;
-      if (desc_load & entry_last) begin
-        snap_rd <= (snap_rd == 2'(SNAPSHOTS - 1)) ? 2'd0 : snap_rd + 2'd1;
-        read_select <= {read_select[SNAPSHOTS-2:0], read_select[SNAPSHOTS-1]};
-      end
-      snap_count <= snap_count + 3'(push_q) - 3'(desc_load & entry_last);
-      if (desc_load) head_done <= entry_last ? '0 : head_done | pick;
+      if (desc_load & entry_last) snap_rd <= (snap_rd == 2'(SNAPSHOTS - 1)) ? 2'd0 : snap_rd + 2'd1;
+      snap_count <= snap_count_next;
+      snap_four <= snap_count_next == 3'(SNAPSHOTS);
+      push_at_three <= push & (snap_count_next == 3'(SNAPSHOTS - 1));
     end
   end
+
+  // the registered choice matches the head snapshot
+  logic [BUILDERS:0] choice_check;
+
+  always_comb begin
+    choice_check = '0;
+    for (int e = 0; e < SNAPSHOTS; e++) begin
+      choice_check = choice_check | (choose(snap_first[e], snap_second[e], snap_last[e], head_done) &
+                                     {(BUILDERS + 1){read_select[e]}});
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst) snap_count == '0 || {entry_last, pick} == choice_check);
+
+  // the registered counts follow the queue
+  assert property (@(posedge clk) disable iff (rst)
+    snap_four == (snap_count == 3'(SNAPSHOTS)) && push_at_three == (push_q && snap_count == 3'(SNAPSHOTS - 1)));
+
+  // the registered slot need and match bits follow the head
+  assert property (@(posedge clk) disable iff (rst) !beat_q_valid || need_slot_q == (head_first & ~batch_open));
+
+  for (genvar k = 0; k < BUILDERS; k++) begin : g_match_check
+    assert property (@(posedge clk) disable iff (rst)
+      !(beat_q_valid && open[k]) || (match0[k] == (builder_dest[k] == element0.dest) &&
+                                     match1[k] == (builder_dest[k] == element1.dest)));
+  end
+
+  // the decoded limits follow the configuration
+  assert property (@(posedge clk) disable iff (rst)
+    limit_one == (limit == 4'd1) && limit_two == (limit == 4'd2) &&
+    limit_three == (limit == 4'd3) && limit_four == (limit == 4'd4));
 
   // the one-hot snapshot select follows snap_rd
   assert property (@(posedge clk) disable iff (rst) snap_count == '0 || read_select == SNAPSHOTS'(1) << snap_rd);
