@@ -49,6 +49,8 @@ ci-function:
 
 ci-flow:
 	$(MAKE) flow-place
-	$(MAKE) flow-check
-	$(MAKE) flow-test
+	$(MAKE) -j3 flow-check flow-test ci-early
+
+.PHONY: ci-early
+ci-early: $(FLOW_RESULTS)/3_place.odb
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff-early

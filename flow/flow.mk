@@ -3,6 +3,9 @@
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 FLOW_THREADS ?= 8
+# Timing repair around the clock tree; 0 builds the tree and routes without it, for a quick
+# look at the routed layout.
+FLOW_REPAIR ?= 1
 
 FLOW_WORK := $(CURDIR)/build/alderney_ave
 FLOW_TECH := $(CURDIR)/build/tech/asap7_m7
@@ -16,7 +19,8 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx
 
 ORFS = cd $(FLOW_WORK) && TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) \
-	PYTHON_EXE=$(PYTHON_EXE) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+	PYTHON_EXE=$(PYTHON_EXE) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	FLOW_REPAIR=$(FLOW_REPAIR)
 
 RTL_FILES := $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 ifeq ($(strip $(RTL_FILES)),)

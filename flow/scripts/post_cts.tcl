@@ -90,10 +90,13 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair setup and hold at both corners, with hold buffers limited to a tenth of the cells
-repair_timing_helper -max_buffer_percent 10
-detailed_placement
-check_placement -verbose
+# Repair setup and hold at both corners. With -max_buffer_percent, run 7 stopped with
+# RSZ-0060 once the limit was reached, so the repair is not bounded that way.
+if {$::env(FLOW_REPAIR)} {
+    repair_timing_helper
+    detailed_placement
+    check_placement -verbose
+}
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

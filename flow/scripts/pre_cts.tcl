@@ -4,6 +4,18 @@
 # M5's resistance.
 set_wire_rc -clock -layer M5
 
+# Repair setup on the placed design with ideal clocks first, where every path still sees the
+# same clock arrival. The bound on iterations keeps the stage within about half an hour.
+estimate_parasitics -placement
+if {$::env(FLOW_REPAIR)} {
+    repair_timing -setup -skip_last_gasp -repair_tns 100 -max_iterations 3000 -verbose
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "pre_cts: placed timing, ideal clocks"
+report_worst_slack -max
+report_tns
+
 # Take the SRAM clock pins off the clock before the tree is built
 set block [ord::get_db_block]
 set ::alderney_macro_clocks {}
