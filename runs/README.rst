@@ -79,7 +79,29 @@ estimates. A dash means the stage did not produce the figure.
      - not run
      - 36,409 (synthesis)
      - :doc:`run6_placement`
+   * - 7
+     - 2026-12-23
+     - Clock tree, stopped by the buffer bound
+     - -175
+     - -
+     - -115
+     - not run
+     - not run
+     - -
+     - :doc:`run7_clock_tree`
+   * - 8
+     - 2026-12-23
+     - Placement and setup repair, ideal clocks
+     - -116
+     - -12.4
+     - -19.6
+     - not run
+     - not run
+     - 36,608 (synthesis)
+     - :doc:`run8_placement`
 
-Run 3 has 131,735 cells after synthesis and run 6 has 131,359, both in
-a core of 591.8 by 148.0 um (die 596.2 by 152.3 um). Run 5's hold figure
-is the worst endpoint after 20 minutes of hold repair.
+Run 3 has 131,735 cells after synthesis, run 6 131,359 and run 8
+131,641, all in a core of 591.8 by 148.0 um (die 596.2 by 152.3 um). The
+hold figures of runs 5 and 7 are the worst endpoint when hold repair was
+stopped; run 7's setup figure has propagated clocks, the others ideal
+clocks.
