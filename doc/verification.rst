@@ -328,9 +328,9 @@ slot and reuse slots with stale valid masks. The sparse batches of
 ladder of ``config`` fills every builder to the limit from both element
 sides.
 
-After the second round of timing changes (the RTL of run 8), the mutant
-check caught 26 of 30 mutants over all modules and 18 of 20 in control
-logic (the sign-off command's own draw, ``--only
+After the second and third rounds of timing changes (the RTL of runs 8
+and 9, one run each, the same survivors), the mutant check caught 26 of
+30 mutants over all modules and 18 of 20 in control logic (the sign-off command's own draw, ``--only
 lock,design,bench,mutants,coverage -j 4``). Two further draws were set
 aside by the command because they change only a RAM's idle pins or scan
 mode. The survivors below are listed but not yet answered by a better

@@ -108,13 +108,13 @@ module ave_sorter
   // verilator lint_off UNUSEDSIGNAL
   beat_t beat_q;
   // verilator lint_on UNUSEDSIGNAL
+  beat_t             entry [2];
   logic  [1:0][15:0] last_dest;
   logic  [1:0]       last_valid;
   logic              last_first;
   logic              last_last;
   logic              last_cut;
   logic              last_kind;
-  logic  [1:0][15:0] next_dest;
   logic  beat_q_valid;
   logic  spare_valid;
   logic  write_index;
@@ -217,7 +217,6 @@ module ave_sorter
   logic               close1;
   logic               same_dest;
   logic               join1;
-  logic               full1;
   logic               stall1;
   logic               consume;
   logic               batch_end;
@@ -276,10 +275,43 @@ module ave_sorter
   logic          next1_as0;
   logic          next1_as1;
 
-  assign next0_as0 = next_dest[0] == element0.dest;
-  assign next0_as1 = next_dest[0] == element1.dest;
-  assign next1_as0 = next_dest[1] == element0.dest;
-  assign next1_as1 = next_dest[1] == element1.dest;
+  // Compare for both sources of the next destinations, the spare entry's copy
+  // and the incoming beat, and for both entries as the head, so spare_valid
+  // and head_select only pick the results and their buffer trees stay off
+  // the compares.
+  logic [1:0][15:0]          beat_dest;
+  logic [1:0][1:0][1:0]      last_as_entry;
+  logic [1:0][1:0][1:0]      beat_as_entry;
+  logic [1:0][1:0]           last_as;
+  logic [1:0][1:0]           beat_as;
+  logic [BUILDERS-1:0][1:0]  builder_as_last;
+  logic [BUILDERS-1:0][1:0]  builder_as_beat;
+
+  assign beat_dest = {beat.element[1].dest, beat.element[0].dest};
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      for (int i = 0; i < 2; i++) begin
+        for (int j = 0; j < 2; j++) begin
+          last_as_entry[e][i][j] = last_dest[i] == entry[e].element[j].dest;
+          beat_as_entry[e][i][j] = beat_dest[i] == entry[e].element[j].dest;
+        end
+      end
+    end
+    for (int k = 0; k < BUILDERS; k++) begin
+      for (int i = 0; i < 2; i++) begin
+        builder_as_last[k][i] = builder_dest[k] == last_dest[i];
+        builder_as_beat[k][i] = builder_dest[k] == beat_dest[i];
+      end
+    end
+  end
+
+  assign last_as = head_select[1] ? last_as_entry[1] : last_as_entry[0];
+  assign beat_as = head_select[1] ? beat_as_entry[1] : beat_as_entry[0];
+  assign next0_as0 = spare_valid ? last_as[0][0] : beat_as[0][0];
+  assign next0_as1 = spare_valid ? last_as[0][1] : beat_as[0][1];
+  assign next1_as0 = spare_valid ? last_as[1][0] : beat_as[1][0];
+  assign next1_as1 = spare_valid ? last_as[1][1] : beat_as[1][1];
   assign by_first = free_low & (~free_high | {BUILDERS{opens0}});
 
   assign match0 = loaded_q ? match0_load_q : match0_stay_q;
@@ -289,8 +321,8 @@ module ave_sorter
   always_ff @(posedge clk) begin
     for (int k = 0; k < BUILDERS; k++) begin
       if (open[k]) begin
-        match0_load_q[k] <= builder_dest[k] == next_dest[0];
-        match1_load_q[k] <= builder_dest[k] == next_dest[1];
+        match0_load_q[k] <= spare_valid ? builder_as_last[k][0] : builder_as_beat[k][0];
+        match1_load_q[k] <= spare_valid ? builder_as_last[k][1] : builder_as_beat[k][1];
         match0_stay_q[k] <= match0[k];
         match1_stay_q[k] <= match1[k];
       end else if (by_first[k]) begin
@@ -306,7 +338,7 @@ module ave_sorter
       end
     end
     loaded_q <= head_load;
-    same_pair_load_q <= next_dest[0] == next_dest[1];
+    same_pair_load_q <= spare_valid ? last_dest[0] == last_dest[1] : beat_dest[0] == beat_dest[1];
     same_pair_stay_q <= same_pair;
   end
 
@@ -342,8 +374,18 @@ module ave_sorter
   assign count_almost_full = open_count == 4'(N_BUILDERS - 1);
   assign free_low = lowest_bit(~open);
   assign free_high = highest_bit(~open);
-  assign any_hit0 = |hit0;
-  assign any_hit1 = |hit1;
+
+  // Reduce the load and stay copies of the hits apart, so loaded_q selects
+  // only the reduced bits and its buffer tree stays off the step decision.
+  logic close_hit0;
+  logic close_hit1;
+  logic close_two_hit0;
+
+  assign any_hit0 = loaded_q ? |(open & match0_load_q) : |(open & match0_stay_q);
+  assign any_hit1 = loaded_q ? |(open & match1_load_q) : |(open & match1_stay_q);
+  assign close_hit0 = loaded_q ? |(open & match0_load_q & limit_minus_one) : |(open & match0_stay_q & limit_minus_one);
+  assign close_hit1 = loaded_q ? |(open & match1_load_q & limit_minus_one) : |(open & match1_stay_q & limit_minus_one);
+  assign close_two_hit0 = loaded_q ? |(open & match0_load_q & limit_minus_two) : |(open & match0_stay_q & limit_minus_two);
 
   // find the oldest open builder by its first element index
   always_comb begin
@@ -358,30 +400,47 @@ module ave_sorter
   end
 
   // step element 0
-  assign act0 = go & head_valid0 & ~first_done;
-  assign evict0 = act0 & ~any_hit0 & count_full;
-  assign do0 = act0 & ~evict0;
+  // The steps are first worked out as if go were asserted, from registered
+  // state alone, so go and beat_q_valid only gate the results. A blocked head
+  // is one whose element 0 evicts or whose element 1 stalls.
+  logic active0;
+  logic evicts0;
+  logic does0;
+  logic full_after0;
+  logic stalls1;
+  logic blocked;
+
+  assign active0 = head_valid0 & ~first_done;
+  assign evicts0 = active0 & ~any_hit0 & count_full;
+  assign does0 = active0 & ~evicts0;
+
+  assign act0 = go & active0;
+  assign evict0 = go & evicts0;
+  assign do0 = go & does0;
   assign opens0 = do0 & ~any_hit0;
   assign target0 = any_hit0 ? hit0 : free_low;
-  assign close0 = do0 & (any_hit0 ? |(hit0 & limit_minus_one) : limit_one);
+  assign close0 = do0 & (any_hit0 ? close_hit0 : limit_one);
 
   // step element 1, after element 0
   // An element that finds no free builder evicts only when it is the first
   // element stepped in its cycle, so the eviction never meets another update.
   // Element 1 then waits one cycle with element 0 marked done.
   assign same_dest = do0 & same_pair;
-  assign join1 = same_dest ? ~close0 : any_hit1;
-  assign act1 = go & head_valid1 & ~evict0;
+  assign join1 = (does0 & same_pair) ? ~(any_hit0 ? close_hit0 : limit_one) : any_hit1;
+  assign act1 = go & head_valid1 & ~evicts0;
 
+  // find the builder count after element 0
   always_comb begin
-    if (opens0 & ~close0) full1 = count_almost_full;
-    else if (close0 & ~opens0) full1 = 1'b0;
-    else full1 = count_full;
+    if (!active0) full_after0 = count_full;
+    else if (any_hit0) full_after0 = ~close_hit0 & count_full;
+    else full_after0 = ~limit_one & count_almost_full;
   end
 
-  assign stall1 = act1 & ~join1 & full1;
+  assign stalls1 = head_valid1 & ~any_hit1 & (~active0 | ~same_pair) & full_after0;
+  assign blocked = evicts0 | stalls1;
+  assign stall1 = go & stalls1;
   assign evict1 = stall1 & ~act0;
-  assign do1 = act1 & ~stall1;
+  assign do1 = act1 & ~stalls1;
   assign opens1 = do1 & ~join1;
 
   always_comb begin
@@ -392,8 +451,8 @@ module ave_sorter
 
   always_comb begin
     if (!join1) close1 = do1 & limit_one;
-    else if (!same_dest) close1 = do1 & |(hit1 & limit_minus_one);
-    else if (any_hit0) close1 = do1 & |(hit0 & limit_minus_two);
+    else if (!same_dest) close1 = do1 & close_hit1;
+    else if (any_hit0) close1 = do1 & close_two_hit0;
     else close1 = do1 & limit_two;
   end
 
@@ -401,7 +460,7 @@ module ave_sorter
   // After a host reset no beat is taken until the open batch is closed, so
   // the first beat of a new packet cannot join it.
   assign evict = evict0 | evict1;
-  assign consume = go & ~evict0 & ~stall1;
+  assign consume = go & ~blocked;
   assign beat_done = head_kind ? cmd_ready : consume;
   assign host_active = host_reset | host_hold;
   assign host_close = host_active & ~beat_q_valid & batch_open & ~snap_full;
@@ -500,8 +559,6 @@ module ave_sorter
   // Two entries behind a registered ready keep the late step decision off the
   // FIFO and off the entry enables. The head is the entry that head_select
   // picks and the spare the other one, and a beat is written at write_index.
-  beat_t entry [2];
-
   assign beat_ready = ready_q & ~host_active;
   assign take_beat = beat_valid & beat_ready;
   assign head_load = ~beat_q_valid | beat_done;
@@ -517,7 +574,7 @@ module ave_sorter
   // every take and needs no head select.
   always_ff @(posedge clk) begin
     if (take_beat) begin
-      last_dest <= {beat.element[1].dest, beat.element[0].dest};
+      last_dest <= beat_dest;
       last_valid <= {beat.element[1].valid, beat.element[0].valid};
       last_first <= beat.first;
       last_last <= beat.last;
@@ -525,8 +582,6 @@ module ave_sorter
       last_kind <= beat.kind;
     end
   end
-
-  assign next_dest = spare_valid ? last_dest : {beat.element[1].dest, beat.element[0].dest};
 
   for (genvar e = 0; e < 2; e++) begin : g_entry
     logic  entry_clk;
