@@ -53,6 +53,8 @@ set_output_delay -min 0 {*}$core_outside $core_outputs
 
 # Scan ports
 # Chains 0 to 3 shift on host_clk and chains 4 to 39 on core_clk (flow/scripts/scan_stitch.tcl).
+# In func mode the scan ports carry no traffic and get only a small budget, so that their paths
+# stay bounded without repair chasing the wire from a chain's far end to the west edge.
 set host_scan [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set host_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set core_scan {}
@@ -61,13 +63,13 @@ for {set chain 4} {$chain < 40} {incr chain} {
     lappend core_scan [get_ports "scan_in\[$chain\]"]
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay -max $link_budget {*}$host_outside $host_scan
+set_input_delay -max $scan_budget {*}$host_outside $host_scan
 set_input_delay -min 0 {*}$host_outside $host_scan
-set_output_delay -max $link_budget {*}$host_outside $host_scan_out
+set_output_delay -max $scan_budget {*}$host_outside $host_scan_out
 set_output_delay -min 0 {*}$host_outside $host_scan_out
-set_input_delay -max $link_budget {*}$core_outside $core_scan
+set_input_delay -max $scan_budget {*}$core_outside $core_scan
 set_input_delay -min 0 {*}$core_outside $core_scan
-set_output_delay -max $link_budget {*}$core_outside $core_scan_out
+set_output_delay -max $scan_budget {*}$core_outside $core_scan_out
 set_output_delay -min 0 {*}$core_outside $core_scan_out
 
 # Clock domain crossings
