@@ -99,9 +99,19 @@ estimates. A dash means the stage did not produce the figure.
      - not run
      - 36,608 (synthesis)
      - :doc:`run8_placement`
+   * - 9
+     - 2026-12-23
+     - Placement and setup repair, ideal clocks
+     - -5.6
+     - -0.018
+     - -19.3
+     - not run
+     - not run
+     - 36,688 (synthesis)
+     - :doc:`run9_placement`
 
-Run 3 has 131,735 cells after synthesis, run 6 131,359 and run 8
-131,641, all in a core of 591.8 by 148.0 um (die 596.2 by 152.3 um). The
+Run 3 has 131,735 cells after synthesis, run 6 131,359, run 8 131,641
+and run 9 132,597, all in a core of 591.8 by 148.0 um (die 596.2 by 152.3 um). The
 hold figures of runs 5 and 7 are the worst endpoint when hold repair was
 stopped; run 7's setup figure has propagated clocks, the others ideal
 clocks.

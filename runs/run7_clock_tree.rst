@@ -29,3 +29,29 @@ stopped the stage when it reached the bound:
 No database was written. The bound was removed from
 ``flow/scripts/post_cts.tcl``, and ``FLOW_REPAIR=0`` was added to build
 the tree and route without repair while the tree's spread is open.
+
+Second pass without repair
+--------------------------
+
+To reach routing, run 6's placement was taken through the tree stage again
+with ``FLOW_REPAIR=0`` (tree built, no timing repair; 8 minutes, worst
+setup -736.5 ps and hold -132.8 ps with propagated clocks) and into global
+routing, with no repair there either (``SKIP_INCREMENTAL_REPAIR = 1``).
+Pin access took 749 s. Global routing ran all 30 extra iterations and
+stopped with 106 overflows:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1210925        431830           35.66%             1 /  0 /  5
+   M4             1937876        681327           35.16%             1 /  0 / 24
+   M6             1588331        456990           28.77%             1 /  0 / 76
+   Total         10520265       3100687           29.47%             3 /  1 / 106
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The average use is 29%, but all 88 congested regions in the report lie
+between x = 400 and 440 um, on horizontal layers, where the return bank
+read data (``u_return_banks.g_bank[6].rdata``) and the scatter's writes
+(``ret_wr_data``) cross the pin channel of the last return bank columns.
+That channel is the next floorplan fix. Detailed routing, fill and GDS
+were not reached.

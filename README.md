@@ -11,8 +11,10 @@ with a seven-layer metal stack (M1 to M7) at 1.1 GHz, with 17 SRAM macros.
 ![Placed layout](runs/img/place.png)
 
 The design is not signed off. The flow reaches a placed database whose
-setup timing at the slow corner, after repair with ideal clocks, misses
-by 116 ps in the sorter's beat step (runs/run8_placement.rst). The clock
+setup timing at the slow corner, after repair with ideal clocks, is
+-5.6 ps, within the goal of 5% of the period (runs/run9_placement.rst).
+Global routing without repair left 106 overflows in one pin channel
+(runs/run7_clock_tree.rst). The clock
 tree stage runs, but its tree spreads the register clocks over about
 370 ps, which hold repair could not absorb (runs/run5_clock_tree.rst and
 runs/run7_clock_tree.rst).
@@ -23,17 +25,17 @@ Routing, GDS and the full sign-off run follow. Open items are listed in
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| Host cycles per batch, sustained | at most 16.0 | 16.000 | bench `+test=workload` (run 8 RTL) |
-| Host cycles per batch, worst destination mix | at most 16.0 | 16.000 | bench `+test=worstmix` (run 8 RTL) |
-| Response to first result line | at most 9 core cycles | 9 | bench `+test=latency` (run 8 RTL) |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | signoff mutants (run 8 RTL) |
-| RTL coverage | 90% lines and branches | 100% and 100% | signoff coverage (run 8 RTL) |
-| Core clock, setup at SS after placement and repair | WNS no worse than -45 ps | -116 ps (missed) | run 8 |
-| Instances after synthesis | about 50,000 planned | 131,641 | run 8 |
+| Host cycles per batch, sustained | at most 16.0 | 16.000 | bench `+test=workload` (run 9 RTL) |
+| Host cycles per batch, worst destination mix | at most 16.0 | 16.000 | bench `+test=worstmix` (run 9 RTL) |
+| Response to first result line | at most 9 core cycles | 9 | bench `+test=latency` (run 9 RTL) |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | signoff mutants (run 9 RTL) |
+| RTL coverage | 90% lines and branches | 100% and 100% | signoff coverage (run 9 RTL) |
+| Core clock, setup at SS after placement and repair | WNS no worse than -45 ps | -5.6 ps (7 endpoints, TNS -18 ps) | run 9 |
+| Instances after synthesis | about 50,000 planned | 132,597 | run 9 |
 | Scan chains | at most about 800 flops | 40 chains, longest 763 | run 6 (`make flow-check`) |
-| SLVT share | at most 28% | 7.8% before repair (repair swapped 1,410 more) | run 8 (`make check-vt`) |
+| SLVT share | at most 28% | 7.89% after setup repair | run 9 (`check_vt.py`) |
 | Grid track shares | M7 25%, M4 to M6 10% | M7 17.6%, M6 7.8%, M5 6.5%, M4 0% | run 4 (`make flow-check`) |
-| Hold at FF on macro inputs, before the tree | estimate | -19.6 ps | run 8 |
+| Hold at FF on macro inputs, before the tree | estimate | -19.3 ps | run 9 |
 | Clock skew, core_clk, after the tree | port registers within 30 ps | 372 ps over all registers | run 5 |
 | Static IR drop | 3% per rail | not run yet | |
 | Setup and hold, both modes, extracted | no violation | not run yet | |
