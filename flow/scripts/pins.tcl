@@ -32,8 +32,11 @@ set_io_pin_constraint -region [span bottom $map_x0 $return_pair_x1] -pin_names [
 # Result link at the east end
 set_io_pin_constraint -region [span bottom $return_pair_x1 $core_urx] -pin_names [ports m_res_*]
 
-# Clocks, resets and scan on the west edge
-set west_pins [concat [ports *_clk] [ports *_rst_n] [ports scan_*]]
+# Clocks, resets and scan on the west edge. core_clk enters level with the logic band, where
+# its trunk runs east to the tree's root (flow/scripts/clock_trunk.tcl); at the top corner,
+# where the pin placer put it in run 9, the trunk would have had to pass the macro row.
+set_io_pin_constraint -region [format {left:%.3f-%.3f} [expr {$core_lly + 40.0}] [expr {$core_lly + 50.0}]] -pin_names core_clk
+set west_pins [concat [ports host_clk] [ports *_rst_n] [ports scan_*]]
 set_io_pin_constraint -region left:* -pin_names $west_pins
 
 # Keep every bus in bit order

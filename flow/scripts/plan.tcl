@@ -67,13 +67,18 @@ set return_x0 [snap [expr {$x + $wide_um + $channel_width}] 0.054]
 lappend macro_sites [list $element_map $x $row_top MY]
 lappend channels [list [expr {$x + $wide_um}] $return_x0 $row_top $core_ury]
 
-# Return banks stand in columns of two, bank 2c above bank 2c + 1
+# Return banks stand in columns of two, bank 2c above bank 2c + 1. The first three columns
+# face shared channels (MY, R0, MY); the last column faces east, into the scatter and result
+# logic that reads and writes every bank. Facing west, as the mirror of the third, its read
+# and write data crossed it on M6 to reach that logic: all 106 global routing overflows of
+# run 7 lay over and just east of it.
 set stack_top [snap [expr {$core_ury - $short_um}] 0.048]
 set stack_bottom [expr {$stack_top - $short_um}]
 set x $return_x0
 for {set pair 0} {$pair < 2} {incr pair} {
     set east_x [snap [expr {$x + $wide_um + $channel_width}] 0.054]
-    foreach side {0 1} column_x [list $x $east_x] orient {MY R0} {
+    set orients [expr {$pair == 0 ? {MY R0} : {MY MY}}]
+    foreach side {0 1} column_x [list $x $east_x] orient $orients {
         set column [expr {2 * $pair + $side}]
         lappend macro_sites [list [dict get $return_banks [expr {2 * $column}]] $column_x $stack_top $orient]
         lappend macro_sites [list [dict get $return_banks [expr {2 * $column + 1}]] $column_x $stack_bottom $orient]
@@ -84,6 +89,8 @@ for {set pair 0} {$pair < 2} {incr pair} {
         set return_pair_x1 $x
     }
 }
+# The channel of the last column, on its east side
+lappend channels [list $x [expr {$x + $channel_width}] $stack_bottom $core_ury]
 set row_x1 $x
 if {$row_x1 > $core_urx} {
     error "macro row ends at $row_x1 um, beyond the core edge at $core_urx um"

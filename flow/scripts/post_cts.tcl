@@ -90,10 +90,15 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair setup and hold at both corners. With -max_buffer_percent, run 7 stopped with
-# RSZ-0060 once the limit was reached, so the repair is not bounded that way.
+# Repair setup, then hold, at both corners. Hold repair is bounded at 15% of the instances
+# in buffers: run 7 stalled at -115 ps after 14,736 of them. On reaching the bound the
+# resizer stops with RSZ-0060; the buffers it placed stay, the stage goes on, and the log
+# says so, so that the remaining misses are measured at sign-off instead of stopping the run.
 if {$::env(FLOW_REPAIR)} {
-    repair_timing_helper
+    repair_timing_helper -setup
+    if {[catch {repair_timing_helper -hold -max_buffer_percent 15} message]} {
+        puts "post_cts: hold repair stopped at its bound: $message"
+    }
     detailed_placement
     check_placement -verbose
 }

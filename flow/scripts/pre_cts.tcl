@@ -28,3 +28,7 @@ foreach inst [$block getInsts] {
     $iterm disconnect
 }
 puts "pre_cts: [llength $::alderney_macro_clocks] SRAM clock pins taken off the clock"
+
+# Clock trunk from the west pin to a root near the middle of the strip, and a copy of each
+# clock gate for every small tile of its registers
+source [file join $::env(FLOW_DIR) scripts clock_trunk.tcl]

@@ -15,6 +15,16 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Turn the last return column to face west
+foreach inst [$block getInsts] {
+    if {[regexp {u_return_banks\W+g_bank\W+6\W.*u_macro$} [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+        $inst setOrient R0
+        $inst setPlacementStatus FIRM
+        puts "fault: [$inst getName] turned to face west"
+    }
+}
+
 # Move a request pin to the south edge
 set term [$block findBTerm {s_req_tdata[0]}]
 foreach bpin [$term getBPins] {

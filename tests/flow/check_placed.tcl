@@ -151,12 +151,13 @@ foreach bank {0 2 4 6} {
 expect {$order eq [lsort -real $order]} "macro order west to east follows the data flow"
 expect {[lindex $order 0] - $core_llx >= $ingress_width} "[format %.1f [expr {[lindex $order 0] - $core_llx}]] um west of the macro row free for ingress"
 
-# Pin edges face shared channels: MY then R0 in each pair
+# Pin edges face shared channels: MY then R0 in each pair. The last two return columns (banks
+# 4 and 6 on top) both face east, the last one into the logic east of the row.
 set pairs {}
 foreach {west east} {0 1 2 3 4 5 6 7} {
     lappend pairs [list [dict get $found request $west] [dict get $found request $east]]
 }
-foreach {west east} {0 2 4 6} {
+foreach {west east} {0 2} {
     lappend pairs [list [dict get $found return $west] [dict get $found return $east]]
 }
 set unpaired {}
@@ -167,6 +168,14 @@ foreach pair $pairs {
     }
 }
 expect {![llength $unpaired]} "mirrored pairs face their pin edges [join $unpaired {; }]"
+set west_facing {}
+foreach bank {4 6} {
+    set inst [dict get $found return $bank]
+    if {[$inst getOrient] ne "MY"} {
+        lappend west_facing "[$inst getName] [$inst getOrient]"
+    }
+}
+expect {![llength $west_facing]} "last two return columns face east (MY) [join $west_facing {; }]"
 
 foreach bank {0 2 4 6} {
     set upper [box [dict get $found return $bank]]
@@ -206,7 +215,7 @@ foreach blockage [$block getBlockages] {
         incr channel_blockages
     }
 }
-expect {$channel_blockages >= 7} "partial placement blockages in the 7 pin channels ($channel_blockages)"
+expect {$channel_blockages >= 8} "partial placement blockages in the 8 pin channels ($channel_blockages)"
 
 # Placement state
 set unplaced 0
