@@ -380,8 +380,11 @@ the macros fill 48% of the core, because the crossbars are wire-bound.
 - A single macro row lies flush with the north edge, west to east: the
   eight request banks as four mirrored pairs with their pins facing a
   shared channel, the element map, then the eight return banks as four
-  columns of two stacked macros in two mirrored pairs. Macros stand
-  upright (R0 or MY) because their pins are on M4 on one side edge.
+  columns of two stacked macros. The first two columns are a mirrored
+  pair around a shared channel, and the last two face east, the third
+  into a channel of its own and the fourth into the scatter and result
+  logic east of the row. Macros stand upright (R0 or MY) because their
+  pins are on M4 on one side edge.
 - A logic band along the south edge under the macro row joins the pin
   channels. The packetizer and the ``m_pkt_`` pins sit under the request
   banks, the scatter and the ``s_rsp_`` pins under the element map and the
@@ -394,11 +397,16 @@ stages beside each macro sit in its channel.
 Clock tree
 ----------
 
-``core_clk`` enters at the west edge and runs on a matched trunk to a root
-in the middle of the strip, from which the tree is balanced both ways. A
-trunk fed from the west edge would spread the port registers, which run
-from about 70 um to 470 um, by 145 to 180 ps at the slow corner against
-the 45 ps (5% of the period) allowed around the mean. The SRAM clock pins
+``core_clk`` enters at the west edge, level with the logic band, and runs
+on a trunk of buffers every 40 um to a root at the centroid of its
+registers, near the middle of the strip, from which the tree is balanced
+both ways. Every register shares the trunk. A tree fed from the west edge
+would spread the port registers, which run from about 70 um to 470 um, by
+145 to 180 ps at the slow corner against the 45 ps (5% of the period)
+allowed around the mean. Each clock gate is copied for every 20 um tile
+of its registers, with at most 24 registers a copy, so that the tree
+builder balances the copies as leaves instead of growing a deep tree
+below each gate. The SRAM clock pins
 are joined to the register tree one or two buffer levels above the
 leaves, so that each macro is clocked about 40 ps early. That covers most
 of the macros' 50 ps input hold (55 ps derated) at the fast corner, and

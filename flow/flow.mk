@@ -35,7 +35,7 @@ FLOORPLAN_INPUTS := flow/stages/floorplan.mk $(wildcard flow/sdc/*.sdc) \
 	$(addprefix flow/scripts/,plan.tcl pins.tcl scan_swap.tcl macros.tcl channels.tcl pdn.tcl)
 PLACE_INPUTS := flow/stages/place.mk \
 	$(addprefix flow/scripts/,soften_channels.tcl post_global_place.tcl scan_stitch.tcl fanout_trees.tcl)
-CTS_INPUTS := flow/stages/cts.mk $(addprefix flow/scripts/,pre_cts.tcl clock_trunk.tcl post_cts.tcl)
+CTS_INPUTS := flow/stages/cts.mk $(addprefix flow/scripts/,pre_cts.tcl clock_trunk.tcl scan_reorder.tcl post_cts.tcl)
 ROUTE_INPUTS := flow/stages/route.mk
 FINAL_INPUTS := flow/stages/final.mk
 

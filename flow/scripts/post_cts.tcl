@@ -89,6 +89,13 @@ estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
+report_tns -min
+
+# Visit each scan chain's flops leaf by leaf, latest clock first
+source [file join $::env(FLOW_DIR) scripts scan_reorder.tcl]
+estimate_parasitics -placement
+report_worst_slack -min
+report_tns -min
 
 # Repair setup, then hold, at both corners. Hold repair is bounded at 15% of the instances
 # in buffers: run 7 stalled at -115 ps after 14,736 of them. On reaching the bound the
