@@ -99,8 +99,10 @@ Models
        starts the packet to the response being presented. It is 100 to 200
        core cycles in the rate runs, the bound under which
        :doc:`interface` promises the rate, and 100 to 250 elsewhere. When
-       several responses are due it returns one of the three oldest. Lanes
-       at and above the packet count carry random data.
+       several responses are due it returns one of the three oldest. A run
+       can also hold back every response, or those of chosen tags, and
+       release them later. Lanes at and above the packet count carry random
+       data.
    * - DMA
      - Takes result lines and status lines.
    * - Ready patterns
@@ -180,8 +182,8 @@ Checks
 Runs
 ----
 
-Each run is selected with ``+test=NAME`` and simulates 2 to 13 us. On the
-RTL every run takes 1.3 s or less, and all eleven take about 9 s.
+Each run is selected with ``+test=NAME`` and simulates 2 to 14 us. On the
+RTL every run takes under 1 s, and all eleven take about 6 s.
 
 .. list-table::
    :header-rows: 1
@@ -216,9 +218,14 @@ RTL every run takes 1.3 s or less, and all eleven take about 9 s.
      - Full batches whose packets each sit in one bank (elements ``b``,
        ``b+8``, ``b+16``, ``b+24``) at full rate, stride-8 batches at limits
        1 to 4, and 40 batches at limit 1 with a short round trip, so that
-       tags freed by responses are given straight to new packets
+       tags freed by responses are given straight to new packets. Last, 24
+       batches whose only elements are 0, 8, 16 and 24, all in bank 0. The
+       transport holds their responses until all are due and then returns
+       them back to back.
      - ``FIGURE banks_host_cycles_per_batch``, fails above 16.0. The count
-       of tags reused within 3 cycles is printed.
+       of tags reused within 3 cycles is printed. The bank 0 responses
+       fill the staging, so later ones wait in the response capture for
+       several cycles.
      - R1 (paired map access), R6
    * - ``backpressure``
      - Random traffic under each ready pattern on both output links,
@@ -226,10 +233,13 @@ RTL every run takes 1.3 s or less, and all eleven take about 9 s.
        held for 600 cycles with a status command queued behind complete
        batches, and released. Last, a round trip of 900 to 1000 cycles
        holds 80 full batches, more than the 64 batch slots, and 80 short
-       batches then take over the slots as they free.
+       batches then take over the slots as they free. With the same round
+       trip, 64 batches of four beats fill every slot at once, and 64
+       batches of one beat with one element then refill them.
      - No beat lost or repeated, stable beats, status line order. Lanes
        past the last beat of a short batch stay zero in a slot that a full
-       batch used before.
+       batch used before. Every slot completes a batch whose only packet
+       has one element and returns after the batch has ended.
      - R4, R6, S3
    * - ``reset_host``
      - ``host_rst_n`` alone at random times in random traffic, then swept
@@ -259,10 +269,14 @@ RTL every run takes 1.3 s or less, and all eleven take about 9 s.
        of 8 elements to one destination sent at the limit whose last beat
        (with no valid element) comes after its response, once ended by a
        last beat and once by a host reset. Batches of 5, 8, 12, 13 and 16
-       beats carry only one to four valid elements.
+       beats carry only one to four valid elements. Then 16 responses with
+       tags that are not outstanding are sent while the transport holds
+       every packet whose tag bit 0 equals bit 4. Each goes into a group of
+       16 tags in which the tag with a given low nibble is outstanding, one
+       for each nibble.
      - Kind 2 and the discarded rest, one zero line, dropped responses
-       counted, late completion, a line count that follows the beats and
-       not the elements
+       counted (also beside outstanding tags of the same group), late
+       completion, a line count that follows the beats and not the elements
      - Batches, Response link, R5, S2
    * - ``config``
      - ``set_limit`` with every value 0 to 15, several commands in one
@@ -296,9 +310,11 @@ needs a number or an order.
   may or may not reach the core.
 - A tag is outstanding from before the packet that carries it is
   presented. The bench sends a response with a tag that is not outstanding
-  only while no batch is in the engine, and holds the request stream and
-  ``m_pkt_ready`` until that response is taken, so the tag cannot belong to
-  a packet that the engine has built but not yet sent.
+  only while no batch is in the engine, or while every batch in the engine
+  has ended and every one of its valid elements has been seen on the packet
+  link. It holds the request stream and ``m_pkt_ready`` until that response
+  is taken, so the tag cannot belong to a packet that the engine has built
+  but not yet sent.
 - Status word 2 counts a packet when the beat that starts it is
   transferred. Word 3 counts only responses with an outstanding tag. Word 7
   also counts empty batches of kind 1 and 2. Word 8 includes the command
@@ -323,49 +339,105 @@ short:
 
 Some stimulus exists only to reach logic that the other runs miss. The
 full and short batches at the end of ``backpressure`` use every batch
-slot and reuse slots with stale valid masks. The sparse batches of
-``malformed`` make the line count differ from the element count. The
-ladder of ``config`` fills every builder to the limit from both element
-sides.
+slot and reuse slots with stale valid masks, and the 64 one-beat batches
+after them hold a batch in every slot at once. The bank 0 batches at the
+end of ``banks`` keep responses waiting in the response capture. The
+sparse batches of ``malformed`` make the line count differ from the
+element count, and its strays among held packets are dropped beside
+outstanding tags of their group. The ladder of ``config`` fills every
+builder to the limit from both element sides.
 
-After the second and third rounds of timing changes (the RTL of runs 8
-and 9, one run each, the same survivors), the mutant check caught 26 of
-30 mutants over all modules and 18 of 20 in control logic (the sign-off command's own draw, ``--only
-lock,design,bench,mutants,coverage -j 4``). Two further draws were set
-aside by the command because they change only a RAM's idle pins or scan
-mode. The survivors below are listed but not yet answered by a better
-test.
+The mutant check catches 29 of 30 mutants over all modules and 18 of 20 in
+control logic. The counts are the sign-off
+command's own draw, from this command:
+
+.. code-block:: sh
+
+   signoff run signoff/alderney_ave.toml --only lock,design,bench,mutants -j 3 --out build/mut2
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+
+   * - Draw
+     - Previous bench
+     - This bench
+   * - All modules
+     - 26 of 30
+     - 29 of 30
+   * - Control logic
+     - 18 of 20
+     - 18 of 20
+
+Two further draws are set aside by the command because they change only a
+RAM's idle pins or scan mode. Of the six survivors of the previous bench,
+three are now caught and three stay for the reasons below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
 
    * - Mutant
-     - State
+     - Outcome
    * - ``u_packetizer.lane_zone[1]`` stuck at 0
-     - Open. Probably changes only the gather order of lane 1, which
-       :doc:`interface` does not bound, but this was not analyzed.
+     - Stays. The zone bit only ranks the word that lane 1 holds in the
+       bank arbitration of the gather. Stuck at 0, lane 1 loses conflicts
+       that it should win, so some packets finish their gather in another
+       order and their beats leave a few cycles earlier or later. The
+       words, the packet order and every link rule are unchanged, and the
+       rate figures stay at 16.000. The runs end a few core cycles away
+       from the design's (3 in ``workload``, 11 in ``worstmix``).
+       :doc:`interface` bounds neither the gather order nor the delay of a
+       packet, so only a cycle-exact model of the gather could catch it.
    * - ``u_scatter.count_elements[0]`` stuck at 0 in the batch table's
-       per-slot count (``base ^ add``)
-     - Open, not analyzed. A wrong count should stop a batch from
-       completing, so this survivor points at a gap in the bench.
-   * - ``u_scatter``: ``held_age != 2'd3`` stuck at 1 (the age counter
-       of a held response wraps)
-     - Open, not analyzed.
+       completion compare (``base ^ add``)
+     - Caught by ``test=backpressure``. The mutated XOR is the compare of
+       slot 44 alone, as the mutated netlist shows. A packet with an odd
+       count that returns after its batch has ended then no longer
+       completes the batch. Slot 44 is only used with 45 or more batches in
+       flight, and the previous runs never gave it such a packet. The 64
+       one-beat batches now give every slot a single-element packet that
+       returns after the batch ends, and with the mutant the run stops
+       with ``engine not quiet``.
+   * - ``u_scatter``: ``held_age != 2'd3`` stuck at 1
+     - Caught by ``test=banks``. The age of a response held in the capture
+       register wraps to 0 instead of staying at 3, so a response held for
+       four cycles or more loads a map entry and updates a completion
+       count a second time. The bank 0 batches of ``banks`` return 24
+       responses back to back whose lanes all fall in bank 0. Bank 0 takes
+       one old value a cycle, the six staging entries fill, and later
+       responses wait in the capture register. With the mutant the result
+       lanes of these batches are wrong.
    * - ``u_scatter.tag_low[4]`` stuck at 1 (one bit of the one-hot tag
        copy)
-     - Open, not analyzed. It should make a response with a low tag
-       nibble of 4 look outstanding or not, so it points at a gap in the
-       bench's drop cases.
+     - Caught by ``test=malformed``. The scatter then takes a response as
+       outstanding whenever the tag of its group with low nibble 4 is
+       outstanding. The earlier strays came only while no tag was
+       outstanding. With the strays among held packets, the status line
+       read before the held packets are released shows them in word 3
+       instead of word 4.
    * - ``u_batch_table.offer[10]`` stuck at 0 for the mask clear
-     - Open. Slot 10's stale valid mask would then survive its next
-       allocation; the runs that reuse slots may not reach slot 10 with
-       a stale mask.
+     - Stays, with no effect at the ports. The mutated condition is the
+       clear of bits 1:0 of slot 10's mask, which belong to beat 0. Every
+       batch starts with beat 0, and the sorter's update rewrites those
+       bits one cycle after the slot is allocated. The result unit reads
+       the mask only when it takes the complete batch. The clear of the
+       other beats is unchanged, and ``backpressure`` checks it in every
+       slot with its four-beat and one-beat batches.
    * - ``u_packetizer.half_valid[9]`` stuck at 0 in the word row and bank
        write
-     - Open, not analyzed.
+     - Stays, with no effect at the ports. The mutated enable is that of
+       word 18 alone, the first word of half 9, whose row and bank are
+       then also written from the waiting descriptor while half 9 holds a
+       packet. The waiting descriptor's halves overlap held halves only
+       when the ring has no room for it, and then only the four oldest
+       halves. These hold one word of each lane, so word 18 is then the
+       oldest pending word of lane 2. It has either been read or been
+       picked already, with its row and bank copied into the lane's hold
+       and into the copies that a lost read returns from. The rewritten
+       row and bank are never used.
 
-Every line and branch of the RTL is reached by the runs, so no coverage
+Every line and branch of the RTL is reached by the runs (1422 lines and 483
+branches with ``--only lock,design,bench,coverage``), so no coverage
 exclusion is needed.
 
 What the bench does not check

@@ -94,6 +94,7 @@ module alderney_ave_tb;
   localparam int RECENT_HOST_CYCLES = 64;
   localparam int DEST_POOL = 48;
   localparam int DRIVE_DELAY_PS = 100;
+  localparam longint HELD_CYCLES = 1000000;
 
   // run options
   string test_name = "";
@@ -365,6 +366,9 @@ module alderney_ave_tb;
     int response_tag = 0;
     bit stray_wanted = 0;
     bit stray_busy = 0;
+    bit stray_among = 0;
+    int stray_nibble = -1;
+    bit hold_by_tag = 0;
 
     int result_open = -1;
     bit reset_done = 0;
@@ -961,6 +965,8 @@ module alderney_ave_tb;
         for (int j = 0; j < packet_size; j++)
           if (int'(index[j]) == b_hold_index[batch])
             tag_due[packet_tag] = packet_start_cycle + hold_round_trip;
+      if (hold_by_tag && packet_tag[0] == packet_tag[4])
+        tag_due[packet_tag] = core_cycle + HELD_CYCLES;
       tag_responding[packet_tag] = 1;
     endfunction
 
@@ -1058,11 +1064,57 @@ module alderney_ave_tb;
       b_complete_cycle[batch] = core_cycle;
     endfunction
 
+    // A stray tag with a given low nibble goes to a group in which the tag
+    // of that nibble is outstanding.
+    function int stray_tag();
+      int tag;
+      int groups[$];
+      if (stray_nibble < 0) begin
+        do tag = urange(0, TAGS - 1); while (tag_busy[tag]);
+        return tag;
+      end
+      for (int g = 0; g < TAGS / 16; g++) begin
+        bit has_free = 0;
+        for (int n = 0; n < 16; n++)
+          if (!tag_busy[16 * g + n])
+            has_free = 1;
+        if (tag_busy[16 * g + stray_nibble] && has_free)
+          groups.push_back(g);
+      end
+      if (groups.size() == 0)
+        return -1;
+      tag = 16 * groups[urange(0, groups.size() - 1)];
+      do tag = (tag & ~15) | urange(0, 15); while (tag_busy[tag]);
+      return tag;
+    endfunction
+
+    // every packet that the engine can build has been transferred
+    function bit packets_all_sent();
+      if (host_queue.size() != 0 || host_drive || packet_left != 0)
+        return 0;
+      for (int b = oldest_open; b < batch_count; b++)
+        if (busy_batch(b)) begin
+          int sent = 0;
+          if (b_state[b] != BATCH_ENDED || b_uncertain[b])
+            return 0;
+          for (int e = 0; e < BATCH_ELEMENTS; e++)
+            if (b_sent[b][e])
+              sent++;
+          if (sent != b_valid_count[b])
+            return 0;
+        end
+      return 1;
+    endfunction
+
     function void choose_response();
       int due[$];
-      if (stray_wanted && !m_pkt_valid && idle_batches()) begin
-        int tag;
-        do tag = urange(0, TAGS - 1); while (tag_busy[tag]);
+      if (stray_wanted && !m_pkt_valid && (idle_batches() || (stray_among && packets_all_sent()))) begin
+        int tag = stray_tag();
+        if (tag < 0) begin
+          fail($sformatf("bench: no group holds an outstanding tag with low nibble %0d", stray_nibble));
+          stray_wanted = 0;
+          return;
+        end
         stray_wanted = 0;
         stray_busy = 1;
         response_tag = tag;
@@ -1754,8 +1806,31 @@ module alderney_ave_tb;
       wait_quiet();
       $display("banks: %0d packets took a tag within 3 cycles of its response", handovers);
       set_limit(8);
+      round_trip_low = 100;
+      round_trip_high = 250;
+
+      // hold the responses, then return them back to back into one bank
+      $display("banks: 24 responses held, then returned back to back, every lane in bank 0");
+      response_gap_percent = 100;
+      begin
+        longint target = sent_packets + 24;
+        for (int i = 0; i < 24; i++)
+          queue_batch(bank0_batch(dest_pool[i % 4]));
+        while (sent_packets < target)
+          @(posedge core_clk);
+      end
+      core_wait(round_trip_high);
+      response_gap_percent = 0;
       quiet_status();
     endtask
+
+    // 13 beats with elements 0, 8, 16 and 24, all in bank 0
+    function int bank0_batch(logic [15:0] dest);
+      int batch = new_batch(13);
+      for (int j = 0; j < 4; j++)
+        set_element(batch, 8 * j, dest, rand64()[1:0]);
+      return batch;
+    endfunction
 
     task mixed_traffic(int batches, int hole_percent, int max_beats);
       for (int i = 0; i < batches; i++) begin
@@ -1802,6 +1877,31 @@ module alderney_ave_tb;
         queue_batch(random_batch(16, 1, 25));
       for (int i = 0; i < 80; i++)
         queue_batch(random_batch(urange(1, 15), 3, 30));
+      wait_quiet(40000);
+
+      // Fill all 64 slots with four-beat batches, then refill them with
+      // one-beat batches of one element. Lanes 1 to 7 of each line must be
+      // zero, and every slot must complete on a packet of one element.
+      $display("backpressure: 64 four-beat batches at once, then 64 one-beat batches");
+      for (int i = 0; i < 64; i++) begin
+        int batch = new_batch(4);
+        for (int e = 0; e < 8; e++)
+          set_element(batch, e, dest_pool[i % DEST_POOL], rand64()[1:0]);
+        queue_batch(batch);
+      end
+      wait_quiet(40000);
+      begin
+        int first = batch_count;
+        for (int i = 0; i < 64; i++) begin
+          int batch = new_batch(1);
+          set_element(batch, 0, dest_pool[i % DEST_POOL], rand64()[1:0]);
+          queue_batch(batch);
+        end
+        wait_sent();
+        for (int b = first; b < first + 64; b++)
+          if (!busy_batch(b))
+            fail($sformatf("bench: batch %0d left before all 64 one-beat batches were accepted", b));
+      end
       wait_quiet(40000);
       round_trip_low = 100;
       round_trip_high = 250;
@@ -1904,6 +2004,37 @@ module alderney_ave_tb;
         stray_wanted = 1;
         wait_quiet();
       end
+      quiet_status();
+
+      // Hold every packet whose tag bit 0 equals bit 4, so each group of 16
+      // tags is half outstanding, and send one stray response for each low
+      // nibble into a group where the tag of that nibble is outstanding.
+      $display("malformed: stray responses among held packets, one for each low tag nibble");
+      hold_by_tag = 1;
+      mixed_traffic(16, 10, 16);
+      wait_sent();
+      for (int n = 0; n < 16; n++) begin
+        int waited = 0;
+        stray_nibble = n;
+        stray_among = 1;
+        stray_wanted = 1;
+        while ((stray_wanted || stray_busy) && waited < 5000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        if (stray_wanted || stray_busy)
+          fail($sformatf("bench: stray response for nibble %0d not taken", n));
+      end
+      stray_nibble = -1;
+      stray_among = 0;
+
+      // count the drops while the held packets are still out
+      read_status();
+      hold_by_tag = 0;
+      for (int t = 0; t < TAGS; t++)
+        if (tag_responding[t] && tag_due[t] > core_cycle)
+          tag_due[t] = core_cycle;
+      wait_quiet();
       quiet_status();
 
       // a batch that closes after its last response, eight elements sent at the limit

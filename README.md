@@ -28,7 +28,7 @@ Routing, GDS and the full sign-off run follow. Open items are listed in
 | Host cycles per batch, sustained | at most 16.0 | 16.000 | bench `+test=workload` (run 9 RTL) |
 | Host cycles per batch, worst destination mix | at most 16.0 | 16.000 | bench `+test=worstmix` (run 9 RTL) |
 | Response to first result line | at most 9 core cycles | 9 | bench `+test=latency` (run 9 RTL) |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | signoff mutants (run 9 RTL) |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff mutants (run 9 RTL, bench of this commit) |
 | RTL coverage | 90% lines and branches | 100% and 100% | signoff coverage (run 9 RTL) |
 | Core clock, setup at SS after placement and repair | WNS no worse than -45 ps | -5.6 ps (7 endpoints, TNS -18 ps) | run 9 |
 | Instances after synthesis | about 50,000 planned | 132,597 | run 9 |
