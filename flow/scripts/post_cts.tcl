@@ -91,8 +91,12 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -min
 
-# Visit each scan chain's flops leaf by leaf, latest clock first
+# Visit each scan chain's flops leaf by leaf, latest clock first, then buffer the longer hops
+# that the new order makes
 source [file join $::env(FLOW_DIR) scripts scan_reorder.tcl]
+estimate_parasitics -placement
+repair_design
+detailed_placement
 estimate_parasitics -placement
 report_worst_slack -min
 report_tns -min

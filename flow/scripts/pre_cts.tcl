@@ -32,3 +32,8 @@ puts "pre_cts: [llength $::alderney_macro_clocks] SRAM clock pins taken off the 
 # Clock trunk from the west pin to a root near the middle of the strip, and a copy of each
 # clock gate for every small tile of its registers
 source [file join $::env(FLOW_DIR) scripts clock_trunk.tcl]
+
+# Buffer the gate enables again, since every copy adds loads to its gate's enable and to
+# scan_en. Without it the enables of run 10 reached 1.5 ns of slew at the copies.
+estimate_parasitics -placement
+repair_design
