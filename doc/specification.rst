@@ -355,8 +355,12 @@ Scan and clock gating
 Scan is full scan with muxed-D flops. Flops are swapped to scan flops
 after floorplan and stitched by location after global placement, with
 separate chains for ``core_clk`` and ``host_clk``, so no lockup latch is
-needed. A chain holds at most about 800 flops and never ends on the first
-stage of a synchronizer. The 40 chain ports follow from the flop count of
+needed. Once the clock tree is built, each chain keeps its flops but
+visits them leaf by leaf, in falling order of each leaf's mean arrival
+at the slow corner, so that a shift hop either stays on one clock leaf
+or goes to an earlier one, and the skew between leaves works for hold
+instead of against it. A chain holds at most about 800 flops and
+never ends on the first stage of a synchronizer. The 40 chain ports follow from the flop count of
 the first placement (28,623 flops). Chains 0 to 3 shift on ``host_clk``
 (about 2,600 flops) and chains 4 to 39 on ``core_clk``. The ASAP7 scan flop has only an inverting output,
 which the shift simulation accounts for.

@@ -112,7 +112,7 @@ flow-route: $(FLOW_RESULTS)/5_route.odb
 flow-final: $(FLOW_RESULTS)/6_final.odb
 flow-gds: $(FLOW_RESULTS)/6_final.gds
 
-.PHONY: flow-tech flow-synth flow-floorplan flow-place flow-check flow-test flow-early flow-outline flow-clean flow-report flow-picture
+.PHONY: flow-tech flow-synth flow-floorplan flow-place flow-check flow-test flow-early flow-outline flow-clean flow-report flow-picture flow-picture-cts
 flow-tech: $(FLOW_TECH)/config.mk
 flow-synth: $(FLOW_RESULTS)/1_synth.odb
 flow-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -146,3 +146,9 @@ flow-picture: $(FLOW_RESULTS)/3_place.odb
 	PICTURE_DB=$(FLOW_RESULTS)/3_place.odb PICTURE_TSV=$(FLOW_WORK)/place_instances.tsv \
 	  openroad -no_splash -exit flow/report/dump_instances.tcl
 	$(PYTHON_EXE) flow/report/layout_picture.py $(FLOW_WORK)/place_instances.tsv runs/img/place.png
+
+# The same picture after the clock tree and its repair
+flow-picture-cts: $(FLOW_RESULTS)/4_cts.odb
+	PICTURE_DB=$(FLOW_RESULTS)/4_cts.odb PICTURE_TSV=$(FLOW_WORK)/cts_instances.tsv \
+	  openroad -no_splash -exit flow/report/dump_instances.tcl
+	$(PYTHON_EXE) flow/report/layout_picture.py $(FLOW_WORK)/cts_instances.tsv runs/img/cts.png

@@ -109,9 +109,21 @@ estimates. A dash means the stage did not produce the figure.
      - not run
      - 36,688 (synthesis)
      - :doc:`run9_placement`
+   * - 10
+     - 2026-12-23
+     - Global routing after the tree and repair
+     - -292
+     - -63.9
+     - -110
+     - 0
+     - not run
+     - 26,241 (after the tree)
+     - :doc:`run10_clock_tree`
 
 Run 3 has 131,735 cells after synthesis, run 6 131,359, run 8 131,641
 and run 9 132,597, all in a core of 591.8 by 148.0 um (die 596.2 by 152.3 um). The
 hold figures of runs 5 and 7 are the worst endpoint when hold repair was
 stopped; run 7's setup figure has propagated clocks, the others ideal
-clocks.
+clocks. Run 10's figures have propagated clocks and global routing
+parasitics; its cell area is that of the placed standard cells after
+the tree and hold repair (174,433 instances, taps included).

@@ -8,17 +8,15 @@ engine, and returns the old values of each batch to the DMA write engine as
 512-bit result lines. It is one flat level, `alderney_ave`, built on ASAP7
 with a seven-layer metal stack (M1 to M7) at 1.1 GHz, with 17 SRAM macros.
 
-![Placed layout](runs/img/place.png)
+![Layout after the clock tree and hold repair (run 10)](runs/img/cts.png)
 
-The design is not signed off. The flow reaches a placed database whose
-setup timing at the slow corner, after repair with ideal clocks, is
--5.6 ps, within the goal of 5% of the period (runs/run9_placement.rst).
-Global routing without repair left 106 overflows in one pin channel
-(runs/run7_clock_tree.rst). The clock
-tree stage runs, but its tree spreads the register clocks over about
-370 ps, which hold repair could not absorb (runs/run5_clock_tree.rst and
-runs/run7_clock_tree.rst).
-Routing, GDS and the full sign-off run follow. Open items are listed in
+The design is not signed off. Run 10 took it through the clock tree
+stage and global routing without overflow (runs/run10_clock_tree.rst).
+With propagated clocks and global routing parasitics, setup at the slow
+corner is -292 ps and hold at the fast corner -110 ps: the tree builder
+clocks the clock gates on a tree of their own, and the hold repair
+stopped at its bound of 15% of the instances in buffers. Detailed
+routing, GDS and the full sign-off run follow. Open items are listed in
 `signoff/pending`.
 
 ## Targets and results
@@ -30,13 +28,14 @@ Routing, GDS and the full sign-off run follow. Open items are listed in
 | Response to first result line | at most 9 core cycles | 9 | bench `+test=latency` (run 9 RTL) |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff mutants (run 9 RTL, bench of this commit) |
 | RTL coverage | 90% lines and branches | 100% and 100% | signoff coverage (run 9 RTL) |
-| Core clock, setup at SS after placement and repair | WNS no worse than -45 ps | -5.6 ps (7 endpoints, TNS -18 ps) | run 9 |
-| Instances after synthesis | about 50,000 planned | 132,597 | run 9 |
-| Scan chains | at most about 800 flops | 40 chains, longest 763 | run 6 (`make flow-check`) |
+| Core clock, setup at SS after placement and repair | WNS no worse than -45 ps | -107.7 ps, TNS -0.56 ns, worst at `scan_out[37]` (run 9: -5.6 ps) | run 10 |
+| Instances | about 50,000 planned | 132,597 after synthesis, 178,409 after the tree and repair | runs 9 and 10 |
+| Scan chains | at most about 800 flops | 40 chains, longest 770 | run 10 (placed-design check) |
 | SLVT share | at most 28% | 7.89% after setup repair | run 9 (`check_vt.py`) |
 | Grid track shares | M7 25%, M4 to M6 10% | M7 17.6%, M6 7.8%, M5 6.5%, M4 0% | run 4 (`make flow-check`) |
-| Hold at FF on macro inputs, before the tree | estimate | -19.3 ps | run 9 |
-| Clock skew, core_clk, after the tree | port registers within 30 ps | 372 ps over all registers | run 5 |
+| Setup at SS and hold at FF after the tree, global routing parasitics | no violation | -292 ps and -110 ps | run 10 |
+| Clock skew, core_clk, after the tree | port registers within 30 ps | registers 596 to 705 ps at SS without gates, 538 to 663 ps behind gates | run 10 |
+| Global routing overflow | none | 0 | run 10 |
 | Static IR drop | 3% per rail | not run yet | |
 | Setup and hold, both modes, extracted | no violation | not run yet | |
 
