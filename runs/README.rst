@@ -127,3 +127,7 @@ stopped; run 7's setup figure has propagated clocks, the others ideal
 clocks. Run 10's figures have propagated clocks and global routing
 parasitics; its cell area is that of the placed standard cells after
 the tree and hold repair (174,433 instances, taps included).
+
+The RTL was frozen after run 10, at the RTL of runs 9 and 10, with the die
+of 596.16 by 152.28 um and the core of 591.84 by 147.96 um from
+(2.16, 2.16) um, as the README states.

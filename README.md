@@ -19,6 +19,21 @@ stopped at its bound of 15% of the instances in buffers. Detailed
 routing, GDS and the full sign-off run follow. Open items are listed in
 `signoff/pending`.
 
+## RTL freeze
+
+The RTL is frozen at the commit "Sorter: work out the beat step from
+registered state and gate it late with go", the RTL of runs 9 and 10.
+The outline that the 48% utilization of the first synthesis gave at 4:1
+(`make flow-outline`, runs/run1_synthesis.rst) stays as it is:
+
+| Outline | Lower left (um) | Upper right (um) | Size (um) |
+| --- | --- | --- | --- |
+| Die | 0, 0 | 596.160, 152.280 | 596.16 by 152.28 |
+| Core | 2.160, 2.160 | 594.000, 150.120 | 591.84 by 147.96 |
+
+A later change to the RTL needs a reason from a report, a review or a
+failing test, named in its commit.
+
 ## Targets and results
 
 | Target | Limit | Result | Run |
