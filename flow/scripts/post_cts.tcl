@@ -91,12 +91,10 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -min
 
-# Visit each scan chain's flops leaf by leaf, latest clock first, then buffer the longer hops
-# that the new order makes
+# Visit each scan chain's flops leaf by leaf, latest clock first. repair_design must not follow
+# it in this session: after the reorder had removed buffers by odb, it crashed in run 11
+# (signal 11 in RepairDesign::repairDriver).
 source [file join $::env(FLOW_DIR) scripts scan_reorder.tcl]
-estimate_parasitics -placement
-repair_design
-detailed_placement
 estimate_parasitics -placement
 report_worst_slack -min
 report_tns -min
