@@ -119,6 +119,16 @@ estimates. A dash means the stage did not produce the figure.
      - not run
      - 26,241 (after the tree)
      - :doc:`run10_clock_tree`
+   * - 11
+     - 2026-12-23
+     - Global routing after the tree and repair
+     - -240 (placement parasitics)
+     - -1.3 (placement parasitics)
+     - -92 (placement parasitics)
+     - 0
+     - not run
+     - -
+     - :doc:`run11_clock_tree`
 
 Run 3 has 131,735 cells after synthesis, run 6 131,359, run 8 131,641
 and run 9 132,597, all in a core of 591.8 by 148.0 um (die 596.2 by 152.3 um). The
