@@ -22,6 +22,9 @@ VIEWS_SPEF := $(addprefix $(VIEWS_DIR)/alderney_ave_,$(addsuffix .spef,$(VIEWS_C
 # Timing sessions read the extracted wires once the design is routed
 VIEWS_WIRES := $(if $(filter 5 6,$(VIEWS_STAGE)),$(VIEWS_SPEF))
 
+# Stop on an output that was not written
+views_written = test -s $(1) || { echo "views: $(1) is missing or empty"; rm -f $(1); exit 1; }
+
 VIEWS_RUN = $(ORFS) run VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_DIR=$(VIEWS_DIR) \
 	VIEWS_TREE=$(views_tree) VIEWS_ROUTED=$(views_routed) VIEWS_CORNERS='$(VIEWS_CORNERS)'
 
@@ -38,25 +41,31 @@ $(addprefix views-lib-,$(VIEWS_CORNERS)): views-lib-%: $(VIEWS_DIR)/alderney_ave
 $(addprefix views-spef-,$(VIEWS_CORNERS)): views-spef-%: $(VIEWS_DIR)/alderney_ave_%.spef
 $(addprefix views-sdc-,$(VIEWS_MODES)): views-sdc-%: $(VIEWS_DIR)/alderney_ave_%.sdc
 
-# Copy the final layout
-$(VIEWS_DIR)/alderney_ave.gds: $(VIEWS_GDS) $(VIEWS_DB)
+# Copy the final layout and list its routing layers, which must end at M7
+$(VIEWS_DIR)/alderney_ave.gds: $(VIEWS_GDS) $(VIEWS_DB) flow/views/check_gds.py
 	@mkdir -p $(@D)
-	cp $(VIEWS_GDS) $@
+	cp $(VIEWS_GDS) $@.part
+	@$(call views_written,$@.part)
+	$(PYTHON_EXE) flow/views/check_gds.py $@.part
+	mv $@.part $@
 
 # Write the abstract
 $(VIEWS_DIR)/alderney_ave.lef: $(VIEWS_DB) flow/views/abstract.tcl $(FLOW_TECH)/config.mk
 	@mkdir -p $(@D)
 	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views/abstract.tcl RUN_LOG_NAME_STEM=views_lef
+	@$(call views_written,$@)
 
 # Write the netlist without fill, taps and other physical-only cells
 $(VIEWS_DIR)/alderney_ave.v: $(VIEWS_DB) flow/views/netlist.tcl $(FLOW_TECH)/config.mk
 	@mkdir -p $(@D)
 	$(VIEWS_RUN) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/views/netlist.tcl RUN_LOG_NAME_STEM=views_netlist
+	@$(call views_written,$@)
 
 # Extract the parasitics once for both corners
 $(VIEWS_SPEF) &: $(VIEWS_DB) flow/views/spef.tcl $(FLOW_TECH)/config.mk
 	@mkdir -p $(VIEWS_DIR)
 	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views/spef.tcl RUN_LOG_NAME_STEM=views_spef
+	@$(foreach spef,$(VIEWS_SPEF),$(call views_written,$(spef));)
 
 # Copy the functional constraints without set_driving_cell for the timing models. The
 # driving cell would otherwise go into every arc through the clock port (about 25 ps).
@@ -74,6 +83,7 @@ $(VIEWS_DIR)/alderney_ave_%.lib: $(VIEWS_DB) $(VIEWS_DIR)/model_sdc/func.sdc $(V
 	@mkdir -p $(@D)
 	$(VIEWS_RUN) CORNERS=$* VIEWS_SDC=$(VIEWS_DIR)/model_sdc/func.sdc \
 	  RUN_SCRIPT=$(CURDIR)/flow/views/timing_model.tcl RUN_LOG_NAME_STEM=views_lib_$*
+	@$(call views_written,$@)
 
 # Write each mode's constraints as read, with the reference pins chosen on this layout
 $(VIEWS_DIR)/alderney_ave_%.sdc: $(VIEWS_DB) flow/sdc/%.sdc flow/sdc/alderney_ave.sdc \
@@ -81,3 +91,4 @@ $(VIEWS_DIR)/alderney_ave_%.sdc: $(VIEWS_DB) flow/sdc/%.sdc flow/sdc/alderney_av
 	@mkdir -p $(@D)
 	$(VIEWS_RUN) VIEWS_SDC=$(CURDIR)/flow/sdc/$*.sdc VIEWS_MODE=$* \
 	  RUN_SCRIPT=$(CURDIR)/flow/views/sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$*
+	@$(call views_written,$@)

@@ -30,6 +30,7 @@ KIT_LEFS := --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 
 .PHONY: checks check-xprop check-vt check-grid check-layers check-util check-scan
 .PHONY: checks-selftest selftest-xprop selftest-vt selftest-grid selftest-layers selftest-util selftest-scan
+.PHONY: selftest-views-gds
 
 checks: check-xprop check-vt check-grid check-layers check-util check-scan
 
@@ -85,4 +86,8 @@ selftest-util:
 selftest-scan:
 	$(call expect_failure,scan,$(PYTHON_EXE) tests/signoff/check_scan.py tests/cases/scan_broken_chain.v tests/cases/scan_broken_chain.txt --top scan_broken_chain --out $(CHECK_OUT)/selftest/scan,scan_in\[1\] to scan_out\[1\] (4 flops): shift)
 
-checks-selftest: selftest-xprop selftest-vt selftest-grid selftest-layers selftest-util selftest-scan
+# The GDS view's layer check (flow/views.mk)
+selftest-views-gds:
+	$(call expect_failure,views_gds,$(PYTHON_EXE) flow/views/check_gds.py tests/cases/views_gds_m8.gds.txt,FAIL layers above M7: V7)
+
+checks-selftest: selftest-xprop selftest-vt selftest-grid selftest-layers selftest-util selftest-scan selftest-views-gds
