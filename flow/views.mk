@@ -6,6 +6,7 @@ endif
 
 VIEWS_DB ?= $(FLOW_RESULTS)/6_final.odb
 VIEWS_GDS ?= $(FLOW_RESULTS)/6_final.gds
+VIEWS_CHAINS ?= $(FLOW_WORK)/scan_chains.txt
 VIEWS_DIR := $(FLOW_WORK)/views
 VIEWS_CORNERS := slow fast
 VIEWS_MODES := func shift
@@ -36,7 +37,7 @@ views: views-gds views-lef views-netlist $(addprefix views-lib-,$(VIEWS_CORNERS)
 
 views-gds: $(VIEWS_DIR)/alderney_ave.gds
 views-lef: $(VIEWS_DIR)/alderney_ave.lef
-views-netlist: $(VIEWS_DIR)/alderney_ave.v
+views-netlist: $(VIEWS_DIR)/alderney_ave.v $(VIEWS_DIR)/alderney_ave_scan_chains.txt
 $(addprefix views-lib-,$(VIEWS_CORNERS)): views-lib-%: $(VIEWS_DIR)/alderney_ave_%.lib
 $(addprefix views-spef-,$(VIEWS_CORNERS)): views-spef-%: $(VIEWS_DIR)/alderney_ave_%.spef
 $(addprefix views-sdc-,$(VIEWS_MODES)): views-sdc-%: $(VIEWS_DIR)/alderney_ave_%.sdc
@@ -60,6 +61,15 @@ $(VIEWS_DIR)/alderney_ave.v: $(VIEWS_DB) flow/views/netlist.tcl $(FLOW_TECH)/con
 	@mkdir -p $(@D)
 	$(VIEWS_RUN) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/views/netlist.tcl RUN_LOG_NAME_STEM=views_netlist
 	@$(call views_written,$@)
+
+# Copy the flow's chain list with a header of ports and shift clocks, once it matches the netlist
+$(VIEWS_DIR)/alderney_ave_scan_chains.txt: $(VIEWS_DIR)/alderney_ave.v $(VIEWS_CHAINS) flow/views/chain_list.py
+	$(PYTHON_EXE) flow/views/chain_list.py $(VIEWS_CHAINS) $(VIEWS_DIR)/alderney_ave.v $@.part
+	mv $@.part $@
+
+$(VIEWS_CHAINS):
+	@echo "views: no scan chain list $@; the flow writes it at placement, or set VIEWS_CHAINS"
+	@exit 1
 
 # Extract the parasitics once for both corners
 $(VIEWS_SPEF) &: $(VIEWS_DB) flow/views/spef.tcl $(FLOW_TECH)/config.mk
