@@ -102,3 +102,55 @@ $(VIEWS_DIR)/alderney_ave_%.sdc: $(VIEWS_DB) flow/sdc/%.sdc flow/sdc/alderney_av
 	$(VIEWS_RUN) VIEWS_SDC=$(CURDIR)/flow/sdc/$*.sdc VIEWS_MODE=$* \
 	  RUN_SCRIPT=$(CURDIR)/flow/views/sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$*
 	@$(call views_written,$@)
+
+# Load checks of the views, in the tools of the top level
+
+VIEWS_LOAD := $(VIEWS_DIR)/load
+VIEWS_TECH_LEF := $(FLOW_TECH)/lef/asap7_tech_m7.lef
+VIEWS_STA ?= sta
+VIEWS_STA_LOGS := $(foreach corner,$(VIEWS_CORNERS),$(foreach mode,$(VIEWS_MODES),$(VIEWS_LOAD)/sta_$(corner)_$(mode).log))
+
+# A failed session keeps its log as .failed next to where the log would be
+views_log_clean = \
+	if grep -n -E '^(Error|\[ERROR)' $(1).run; then echo "views-load: error lines in $(1).run"; mv $(1).run $(1).failed; exit 1; fi; \
+	for section in $(2); do \
+	  grep -q "$$section" $(1).run || { echo "views-load: no '$$section' in $(1).run"; mv $(1).run $(1).failed; exit 1; }; \
+	done; \
+	mv $(1).run $(1)
+
+.PHONY: views-load
+
+views-load: $(VIEWS_LOAD)/openroad.log $(VIEWS_STA_LOGS)
+	@for log in $^; do \
+	  echo "$$log:"; grep -E '^views-load: |^worst slack|^tns |unannotated drivers' $$log | sed 's/^/  /'; \
+	done
+
+# Cell libraries of each corner, as the flow reads them
+$(VIEWS_LOAD)/libraries_%.txt: $(FLOW_TECH)/config.mk flow/config.mk
+	@mkdir -p $(@D) $(FLOW_WORK)
+	$(ORFS) print-$$(echo $* | tr a-z A-Z)_LIB_FILES | sed -n 's/^[A-Z]*_LIB_FILES: //p' | tr ' ' '\n' | grep . > $@.part
+	@for library in $$(cat $@.part); do test -s $$library || { echo "views-load: no library $$library"; exit 1; }; done
+	mv $@.part $@
+
+# Read the abstract and the timing models in OpenROAD
+$(VIEWS_LOAD)/openroad.log: $(VIEWS_DIR)/alderney_ave.lef $(addprefix $(VIEWS_DIR)/alderney_ave_,$(addsuffix .lib,$(VIEWS_CORNERS))) \
+		flow/views/load_abstract.tcl
+	@mkdir -p $(@D)
+	@rm -f $@ $@.failed
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNERS='$(VIEWS_CORNERS)' VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) \
+	  openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/views/load_abstract.tcl > $@.run 2>&1 \
+	  || { cat $@.run; mv $@.run $@.failed; exit 1; }
+	@$(call views_log_clean,$@,'views-load: LEF' $(foreach corner,$(VIEWS_CORNERS),'alderney_ave_$(corner)/alderney_ave'))
+
+# Read the netlist, one corner's cells and parasitics and one mode's constraints in OpenSTA
+$(VIEWS_LOAD)/sta_%.log: $(VIEWS_DIR)/alderney_ave.v $(VIEWS_SPEF) \
+		$(addprefix $(VIEWS_DIR)/alderney_ave_,$(addsuffix .sdc,$(VIEWS_MODES))) \
+		$(addprefix $(VIEWS_LOAD)/libraries_,$(addsuffix .txt,$(VIEWS_CORNERS))) flow/views/load_sta.tcl
+	@mkdir -p $(@D)
+	@rm -f $@ $@.failed
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$(word 1,$(subst _, ,$*)) VIEWS_MODE=$(word 2,$(subst _, ,$*)) \
+	  VIEWS_LIBS=$(VIEWS_LOAD)/libraries_$(word 1,$(subst _, ,$*)).txt \
+	  $(VIEWS_STA) -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/views/load_sta.tcl > $@.run 2>&1 \
+	  || { cat $@.run; mv $@.run $@.failed; exit 1; }
+	@$(call views_log_clean,$@,'views-load: netlist' 'views-load: setup' 'worst slack max' \
+	  'views-load: hold' 'worst slack min')
