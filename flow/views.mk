@@ -118,7 +118,7 @@ views_log_clean = \
 	done; \
 	mv $(1).run $(1)
 
-.PHONY: views-load
+.PHONY: views-load views-compare
 
 views-load: $(VIEWS_LOAD)/openroad.log $(VIEWS_STA_LOGS)
 	@for log in $^; do \
@@ -154,3 +154,16 @@ $(VIEWS_LOAD)/sta_%.log: $(VIEWS_DIR)/alderney_ave.v $(VIEWS_SPEF) \
 	  || { cat $@.run; mv $@.run $@.failed; exit 1; }
 	@$(call views_log_clean,$@,'views-load: netlist' 'views-load: setup' 'worst slack max' \
 	  'views-load: hold' 'worst slack min')
+
+# Port timing of each timing model against the flat design
+VIEWS_COMPARE := $(VIEWS_DIR)/compare
+
+views-compare: $(addprefix $(VIEWS_COMPARE)/model_compare_,$(addsuffix .txt,$(VIEWS_CORNERS)))
+	cat $^ > $(VIEWS_COMPARE)/model_compare.txt
+	cat $(VIEWS_COMPARE)/model_compare.txt
+
+$(VIEWS_COMPARE)/model_compare_%.txt: $(VIEWS_DIR)/alderney_ave_%.lib $(VIEWS_DIR)/alderney_ave.v \
+		$(VIEWS_DIR)/alderney_ave_%.spef $(VIEWS_DIR)/alderney_ave_func.sdc $(VIEWS_LOAD)/libraries_%.txt \
+		flow/views/model_compare.py flow/views/model_compare.tcl
+	$(PYTHON_EXE) flow/views/model_compare.py --views $(VIEWS_DIR) --corner $* \
+	  --libs $(VIEWS_LOAD)/libraries_$*.txt --out $(VIEWS_COMPARE) --sta $(VIEWS_STA) --threads $(FLOW_THREADS)
