@@ -126,9 +126,11 @@ def main():
         flat_ps = float(row["ps"])
         model_ps = float(model[key]["ps"])
         difference = model_ps - flat_ps
-        optimistic = difference > 0.5 if OPTIMISTIC_WHEN_HIGHER[key[1]] else difference < -0.5
+        verdict = ""
+        if abs(difference) > 0.5:
+            verdict = "optimistic" if (difference > 0) == OPTIMISTIC_WHEN_HIGHER[key[1]] else "pessimistic"
         rows.append([key[0], row["clock"], MEASURES[key[1]], f"{flat_ps:.1f}", f"{model_ps:.1f}",
-                     f"{difference:+.1f}", "optimistic" if optimistic else "", row["port"], model[key]["port"]])
+                     f"{difference:+.1f}", verdict, row["port"], model[key]["port"]])
     for key in model:
         if key not in flat:
             fail(f"{key[0]} {key[1]} is timed through the model but not flat")
