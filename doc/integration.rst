@@ -136,8 +136,9 @@ The block has 40 scan chains of at most 800 flops. Chains 0 to 3 shift on
 ``host_clk`` and chains 4 to 39 on ``core_clk``, so no chain crosses a
 clock. Drive both clocks at 10 ns with ``scan_en`` high to shift. The
 ASAP7 scan flop has an inverting output, so every flop of a chain inverts
-the bit that passes it. The chain list of the release, in the build's
-``scan_chains.txt``, gives the flops of each chain in shift order.
+the bit that passes it. The chain list of the release,
+``alderney_ave_scan_chains.txt``, gives the flops of each chain in shift
+order, below a table of each chain's ports and shift clock.
 
 SRAM views
 ----------
@@ -150,9 +151,11 @@ Hand-off views
 --------------
 
 The hand-off contains the routed GDS (M1 to M7 only), the scan-inserted
-netlist, extracted parasitics, a timing model per corner, the constraints
-of both modes, and the script that builds the seven-layer technology from
-the installed kit. Each is written by ``make`` from a clean checkout.
+netlist with its chain list, extracted parasitics, a timing model per
+corner, the constraints of both modes, and the script that builds the
+seven-layer technology from the installed kit. Each is written by ``make``
+from a clean checkout. The parasitics of both corners come from one
+extraction, since the ASAP7 rules hold a single process corner.
 
 .. list-table::
    :header-rows: 1
@@ -162,11 +165,12 @@ the installed kit. Each is written by ``make`` from a clean checkout.
    * - ``make flow-tech``
      - The seven-layer technology in ``build/tech/asap7_m7``
    * - ``make views-gds``
-     - ``alderney_ave.gds``
+     - ``alderney_ave.gds``, kept only when no shape lies above M7
    * - ``make views-lef``
      - ``alderney_ave.lef``, the abstract with pins and obstructions
    * - ``make views-netlist``
-     - ``alderney_ave.v``, the scan-inserted netlist
+     - ``alderney_ave.v``, the scan-inserted netlist, and
+       ``alderney_ave_scan_chains.txt``, its chain list
    * - ``make views-spef-slow``, ``make views-spef-fast``
      - Extracted parasitics of each corner
    * - ``make views-lib-slow``, ``make views-lib-fast``
@@ -176,3 +180,50 @@ the installed kit. Each is written by ``make`` from a clean checkout.
      - The constraints of each mode
    * - ``make views``
      - All of the above, into ``build/alderney_ave/views``
+   * - ``make views-load``
+     - Logs in ``views/load`` of the abstract and both models read in
+       OpenROAD, and of the netlist read in OpenSTA with each corner's cells
+       and parasitics and each mode's constraints
+   * - ``make views-compare``
+     - ``views/compare/model_compare.txt``, the port timing of each model
+       against flat timing
+
+The chain list is a copy of the flow's ``scan_chains.txt``, and the
+netlist target fails if a chain or one of its flops is missing from the
+netlist. Set ``VIEWS_CHAINS`` when the list lies outside the build folder.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model holds a setup and a hold value from every input that reaches a
+register to its clock, and a clock-to-output delay for every output. It is
+written without on-chip variation derates and without driving cells on its
+inputs. Against flat timing of the block it is optimistic in three ways,
+which ``make views-compare`` measures.
+
+.. list-table:: Model optimism on run 15's layout (ps)
+   :header-rows: 1
+
+   * - Measure
+     - SS
+     - FF
+     - Cause
+   * - Latest input arrival for setup
+     - 41.0
+     - 26.6
+     - No derate on the internal data and clock paths
+   * - Earliest input arrival for hold
+     - 39.8
+     - 24.5
+     - No derate on the internal data and clock paths
+   * - Earliest clock to output
+     - 95.6
+     - 64.2
+     - One delay per output, the latest path to it
+
+On the four interfaces the latest clock to output is pessimistic by 11 to
+21 ps, and on ``scan_out`` it is within 3.1 ps. With the derates removed on
+both sides, the input figures agree within 8 ps at SS. Add the margins of
+the table to the block's input constraints and to hold on its outputs when
+you time the top with the models, or time the block flat with its netlist
+and parasitics.

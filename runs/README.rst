@@ -168,7 +168,7 @@ estimates. A dash means the stage did not produce the figure.
      - 0
      - 4 (detailed router, after 64 iterations)
      - 20,359 (placed standard cells)
-     - :doc:`run15_closure`
+     - :doc:`run15_closure`, :doc:`run15_views`
    * - 16
      - 2026-12-24
      - Quick placement with the rebuilt grid (trial)

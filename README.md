@@ -98,7 +98,9 @@ as signed off.
 | --- | --- |
 | `make` | Technology, synthesis, floorplan and placement, into `build/alderney_ave` |
 | `make flow-gds` | Clock tree, routing, fill and GDS after placement |
-| `make views` | Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make views` | Hand-off views: GDS, LEF, Liberty per corner, netlist with its chain list, SPEF, SDC |
+| `make views-load` | The views read back in OpenROAD and OpenSTA, as the top level reads them |
+| `make views-compare` | Port timing of each timing model against flat timing |
 | `make signoff` | The whole flow, the whole sign-off run on the final layout and the own checks |
 | `make bench` | The top-level testbench through `signoff` |
 | `make mutants` | The testbench and the mutant check |
