@@ -38,7 +38,7 @@ FLOORPLAN_INPUTS := flow/stages/floorplan.mk flow/sdc/flow.sdc flow/sdc/alderney
 PLACE_INPUTS := flow/stages/place.mk \
 	$(addprefix flow/scripts/,soften_channels.tcl post_global_place.tcl scan_stitch.tcl fanout_trees.tcl)
 CTS_INPUTS := flow/stages/cts.mk $(addprefix flow/scripts/,pre_cts.tcl clock_trunk.tcl scan_paths.tcl scan_reorder.tcl post_cts.tcl)
-ROUTE_INPUTS := flow/stages/route.mk
+ROUTE_INPUTS := flow/stages/route.mk flow/scripts/pre_grt.tcl
 DRT_INPUTS := flow/stages/drt.mk
 FINAL_INPUTS := flow/stages/final.mk flow/scripts/unique_net_names.tcl
 
