@@ -142,6 +142,17 @@ foreach line $chains {
             break
         }
     }
+    # Start the chain on its earliest clock. The scan_in port launches at the mean arrival, and in
+    # run 17 a head on the latest leaf missed hold by 97 ps, which hold repair could not buffer
+    # away. The hop from the new head to the next leaf is an ordinary register hop that it can.
+    # The tail stays where the loop above put it.
+    set head 0
+    for {set index 1} {$index < [llength $chain] - 1} {incr index} {
+        if {[reorder_arrival [lindex $chain $index]] < [reorder_arrival [lindex $chain $head]]} {
+            set head $index
+        }
+    }
+    set chain [concat [list [lindex $chain $head]] [lreplace $chain $head $head]]
     lappend ordered [list $scan_in $scan_out $chain]
 }
 
