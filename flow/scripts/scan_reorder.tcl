@@ -28,15 +28,86 @@ proc reorder_source {block name} {
     return $net
 }
 
-# The input pin that the chain's last flop drives at the scan_out port
+# The port that drives a net through buffers, or an empty name
+proc reorder_port_root {net} {
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set bterm [lindex [$net getBTerms] 0]
+        if {$bterm ne ""} {
+            return [$bterm getName]
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# The data input of the scan_out gate, found back from the port through any buffers. Either
+# input may carry scan_en, since setup repair swaps the inputs of an AND.
 proc reorder_sink {block name} {
     set net [[$block findBTerm $name] getNet]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            return [[$iterm getInst] findITerm A]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            break
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match AND2* $master]} {
+            set data {}
+            foreach pin {A B} {
+                set input [$driver findITerm $pin]
+                if {[reorder_port_root [$input getNet]] ne "scan_en"} {
+                    lappend data $input
+                }
+            }
+            if {[llength $data] == 1} {
+                return [lindex $data 0]
+            }
+            break
+        }
+        if {![string match BUF* $master]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    error "scan_reorder: $name is not driven by a gate on scan_en"
+}
+
+# Input loads on a net and on the buffers behind it, other than ports
+proc reorder_fanout {net} {
+    set loads {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend queue $output
+                }
+            } else {
+                lappend loads $iterm
+            }
         }
     }
-    error "scan_reorder: $name has no output buffer"
+    return $loads
 }
 
 # Remove buffers left without loads by the new order, walking back towards the flops
@@ -165,31 +236,23 @@ foreach entry $ordered {
     }
     set sink [reorder_sink $block $scan_out]
     set old [$sink getNet]
-    # Logic that reads the old last flop through the output buffer keeps reading that flop.
-    # Run 12 left such loads on the buffer's output, so they read the new last flop instead
-    # (equiv: 8 registers of u_cdc_fifo behind scan_out[3]).
-    set moved 0
-    set port_net [[[$sink getInst] findITerm Y] getNet]
-    if {$old ne "NULL" && $old ne $source} {
-        foreach iterm [$port_net getITerms] {
-            if {[$iterm isInputSignal]} {
-                $iterm disconnect
-                $iterm connect $old
-                incr moved
-            }
-        }
-        if {!$moved} {
-            lappend dead $old
-        }
-    } elseif {$old eq "NULL"} {
-        foreach iterm [$port_net getITerms] {
-            if {[$iterm isInputSignal]} {
-                error "scan_reorder: $scan_out drives logic, and its buffer's input has no net"
-            }
-        }
+
+    # Only the gate's data input moves to the new last flop. Logic that read the old last flop
+    # through buffers ahead of the gate stays on those nets and keeps reading that flop, and the
+    # sweep leaves a net with loads in place (run 12 lost 8 registers of u_cdc_fifo behind
+    # scan_out[3] when such loads sat on the port's output buffer). The gate's output must
+    # reach the port alone, since logic there would follow the new chain end in shift.
+    set gated [reorder_fanout [[[$sink getInst] findITerm Y] getNet]]
+    if {[llength $gated]} {
+        error "scan_reorder: $scan_out: [llength $gated] loads besides the port read its gate, first [[[lindex $gated 0] getInst] getName]"
     }
-    if {$moved} {
-        puts "scan_reorder: $scan_out: $moved loads of its output buffer moved to the old chain end's net"
+    set kept 0
+    if {$old ne "NULL" && $old ne $source} {
+        set kept [expr {[llength [reorder_fanout $old]] - 1}]
+        lappend dead $old
+    }
+    if {$kept > 0} {
+        puts "scan_reorder: $scan_out: $kept loads keep reading the old chain end"
     }
     $sink disconnect
     $sink connect $source

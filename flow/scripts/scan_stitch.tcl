@@ -148,31 +148,55 @@ proc scan_source {block name} {
     return $net
 }
 
-# Drive a scan_out port from the chain's last flop, through its output buffer if it has one
+# Drive each scan_out port from the chain's last flop through an AND with scan_en, in place of
+# the port's tie cell or output buffer. A chain can end on a flop without reset, and without
+# the gate scan_out would stay unknown after reset in functional operation.
 set ::scan_dead_nets {}
-proc drive_scan_out {block name source} {
+set ::scan_removed_cells 0
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+if {$gate_master eq "NULL"} {
+    error "scan_stitch: no cell AND2x2_ASAP7_75t_L"
+}
+set scan_enable_net [scan_source $block scan_en]
+
+proc drive_scan_out {block name source enable master index} {
     set bterm [$block findBTerm $name]
     set net [$bterm getNet]
+
+    # Free the port's net from its tie cell or output buffer, or take the port off a shared net
     if {$net ne "NULL"} {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-                set input [$inst findITerm A]
+        set drivers [$net getITerms]
+        set driver_inst [expr {[llength $drivers] == 1 ? [[lindex $drivers 0] getInst] : "NULL"}]
+        if {$driver_inst ne "NULL" && [[lindex $drivers 0] isOutputSignal]
+                && [regexp {^(TIE|BUF)} [[$driver_inst getMaster] getName]]} {
+            set input [$driver_inst findITerm A]
+            if {$input ne "NULL" && [$input getNet] ne "NULL"} {
                 lappend ::scan_dead_nets [$input getNet]
-                $input disconnect
-                $input connect $source
-                return
             }
+            odb::dbInst_destroy $driver_inst
+            incr ::scan_removed_cells
+        } else {
+            lappend ::scan_dead_nets $net
+            $bterm disconnect
+            set net NULL
         }
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                $iterm disconnect
-            }
-        }
-        lappend ::scan_dead_nets $net
-        $bterm disconnect
     }
-    $bterm connect $source
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_out_gate_${index}_y"]
+        $bterm connect $net
+    }
+
+    # Place the gate at the port, inside the core
+    set gate [odb::dbInst_create $block $master "scan_out_gate_$index"]
+    [$gate findITerm A] connect $source
+    [$gate findITerm B] connect $enable
+    [$gate findITerm Y] connect $net
+    set core [$block getCoreArea]
+    set pin [$bterm getBBox]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$pin xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$pin yMin]))}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
 }
 
 # Stitch
@@ -193,7 +217,7 @@ foreach domain {host_clk core_clk} chains [list $host_chains $core_chains] {
             $si connect $source
             set source [output_net $block $flop]
         }
-        drive_scan_out $block "scan_out\[$chain_index\]" $source
+        drive_scan_out $block "scan_out\[$chain_index\]" $source $scan_enable_net $gate_master $chain_index
         puts $chain_file "scan_in\[$chain_index\] scan_out\[$chain_index\] [join [lmap flop $chain { $flop getName }]]"
         puts "scan_stitch: chain $chain_index on $domain, [llength $chain] flops"
         incr chain_index
@@ -217,4 +241,4 @@ foreach net [lsort -unique $::scan_dead_nets] {
     }
     odb::dbNet_destroy $net
 }
-puts "scan_stitch: $chain_index chains written to $::env(WORK_HOME)/scan_chains.txt, $removed tie cells removed"
+puts "scan_stitch: $chain_index chains written to $::env(WORK_HOME)/scan_chains.txt, $::scan_removed_cells port drivers replaced by scan_out gates, $removed tie cells removed"
