@@ -66,6 +66,29 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Drive one scan_out port from a buffer instead of its gate on scan_en
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "fault: [$net getName] has no driver"
+}
+set port_net [[$block findBTerm {scan_out[1]}] getNet]
+set port_driver [net_driver $port_net]
+set gate [$port_driver getInst]
+while {[string match BUF* [[$gate getMaster] getName]]} {
+    set gate [[net_driver [[$gate findITerm A] getNet]] getInst]
+}
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_out_fault_buffer]
+[$buffer findITerm A] connect [[$gate findITerm A] getNet]
+$port_driver disconnect
+[$buffer findITerm Y] connect $port_net
+$buffer setLocation {*}[$gate getLocation]
+$buffer setPlacementStatus PLACED
+puts "fault: scan_out\[1\] driven by a buffer, not by [$gate getName]"
+
 # Remove the channel blockages
 foreach blockage [$block getBlockages] {
     if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {

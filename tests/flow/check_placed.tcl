@@ -460,7 +460,20 @@ proc driver_root {net} {
     return [list none ""]
 }
 
-# The scan flop or the ports that a flop's output reaches through buffers
+# An AND whose other input comes from scan_en, as stitched ahead of each scan_out port
+proc scan_out_gate {inst iterm} {
+    if {![string match AND2* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    foreach other [$inst getITerms] {
+        if {[$other isInputSignal] && $other ne $iterm && [lindex [driver_root [$other getNet]] 1] eq "scan_en"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The scan flop or the ports that a flop's output reaches through buffers and scan_out gates
 proc chain_successor {net} {
     set queue [list $net]
     set ports {}
@@ -479,7 +492,7 @@ proc chain_successor {net} {
                 if {[[$iterm getMTerm] getName] eq "SI"} {
                     return [list $inst $ports]
                 }
-                if {[regexp {^(BUF|HB)} $master]} {
+                if {[regexp {^(BUF|HB)} $master] || [scan_out_gate $inst $iterm]} {
                     foreach output [$inst getITerms] {
                         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                             lappend next_queue [$output getNet]
@@ -540,6 +553,31 @@ if {![llength $chain_heads] && !$chained} {
     expect {$total + $tied == [llength $scan_flops]} "chains hold every scan flop ($total chained, $tied tied)"
     expect {[tcl::mathfunc::max {*}$lengths] <= $chain_limit} "longest chain [tcl::mathfunc::max {*}$lengths] of at most $chain_limit flops"
     expect {$ends_ok} "every chain ends on a scan_out port"
+
+    # Gated scan outputs
+    set ungated 0
+    set scan_outs [lmap bterm [$block getBTerms] { expr {[string match scan_out* [$bterm getName]] ? $bterm : [continue]} }]
+    foreach bterm $scan_outs {
+        set gate ""
+        set net [$bterm getNet]
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set gate [$iterm getInst]
+                }
+            }
+        }
+        if {$gate ne "" && [regexp {^(BUF|HB)} [[$gate getMaster] getName]]} {
+            lassign [driver_root [[$gate findITerm A] getNet]] kind gate
+            if {$kind ne "cell"} {
+                set gate ""
+            }
+        }
+        if {$gate eq "" || ![scan_out_gate $gate ""]} {
+            incr ungated
+        }
+    }
+    expect {$ungated == 0} "every scan_out port is driven by an AND with scan_en ($ungated of [llength $scan_outs] not)"
 }
 
 puts "check: $failures failures"

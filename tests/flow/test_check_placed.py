@@ -18,6 +18,7 @@ EXPECTED = [
     "pins on their edges and layers by prefix",
     "no standard cell within 1 um of a macro",
     "no flop without scan",
+    "every scan_out port is driven by an AND with scan_en",
     "partial placement blockages in the 9 pin channels",
     "element map and return columns face east",
     "M7 supply straps take",
