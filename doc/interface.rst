@@ -38,7 +38,8 @@ Clocks and resets
      - in, out
      - Scan chains. They are stitched by the back end. Chains 0 to 3 shift
        on ``host_clk`` and chains 4 to 39 on ``core_clk``. ``scan_out`` is
-       0 in the RTL.
+       0 while ``scan_en`` is 0. In the RTL it is always 0, and in the
+       netlist each bit is its chain's last flop gated by ``scan_en``.
 
 Both clocks must run while either reset is low. Each reset must stay low
 for at least 16 cycles of the slower clock (16 ns), which covers the reset

@@ -369,6 +369,12 @@ the first placement (28,623 flops). Chains 0 to 3 shift on ``host_clk``
 (about 2,600 flops) and chains 4 to 39 on ``core_clk``. The ASAP7 scan flop has only an inverting output,
 which the shift simulation accounts for.
 
+Each chain drives its ``scan_out`` port through a 2-input AND with
+``scan_en``, placed next to the port. A chain can end on a flop without
+reset, and without the gate the port would stay unknown after reset in
+functional operation. With it the port is 0 whenever ``scan_en`` is 0 and
+shows the chain's last flop while the tester shifts.
+
 Clock gates serve wide registers that load rarely: the FIFO entries, the
 flush queue snapshots, the assembly buffers and the staging entries.
 Each is an ``ave_clock_gate`` with its test enable on ``scan_en``.
