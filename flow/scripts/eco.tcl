@@ -89,7 +89,7 @@ est::set_parasitics_src detailed_routing
 if {![grt::have_routes]} {
     error "eco: the routed database holds no global route guides"
 }
-log_cmd global_route -start_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco.rpt]
+log_cmd global_route -start_incremental
 
 repair_design_helper
 step_done "repair_design done"

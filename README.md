@@ -108,6 +108,20 @@ as signed off.
 | `make checks` | The project's own checks on the built database |
 | `make ci` | What continuous integration runs |
 
+Between detailed routing and the final stage, `make flow-gds` runs one
+ECO round on the routed layout. `flow/scripts/eco.tcl` extracts the layout
+at both corners, repairs slew, capacitance, setup and hold, legalizes only
+the added and resized cells, and removes the wires of every net whose pins
+changed or moved and of the nets that detailed routing left violations on.
+`flow/scripts/eco_route.tcl` routes those nets again in a session of its
+own, places the fill cells and extracts the layout again. Both logs
+(`5_4_eco_repair.log` and `5_5_eco_route.log`) give the worst slacks and the
+violation counts before and after. Note that the detailed router still works
+over the whole layout when only a few thousand nets change: on run 15's
+layout its first iteration passed 13.5 GB within three minutes at two
+threads. Set `FLOW_ECO=0` to pass the routed layout to the final stage as it
+is.
+
 The test command is `make ci`. It runs the function checks of `signoff`
 (lock, design, bench, mutants, coverage), the reference model and the
 project's own tests with their bad inputs, and, beside them, the flow
