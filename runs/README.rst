@@ -179,6 +179,36 @@ estimates. A dash means the stage did not produce the figure.
      - not run
      - 21,706 (placed standard cells)
      - :doc:`run15_closure`
+   * - 17
+     - 2026-12-24
+     - Global routing, stopped with overflow (release build, first attempt)
+     - +1.5 (placement parasitics, after the tree)
+     - 0.0 (same)
+     - -96.8 (same, hold repair stopped)
+     - 98 gcells
+     - not run
+     - -
+     - :doc:`run17_release`
+   * - 18
+     - 2026-12-24
+     - Whole sign-off run on the routed layout (release 1.0)
+     - -139
+     - -1.69
+     - -58 (FF, func); -66 (SS, shift)
+     - 0
+     - 0
+     - 22,625 (sign-off cell area)
+     - :doc:`run17_release`
+   * - 19
+     - 2026-12-24
+     - ECO stage on run 18's layout, stopped in setup repair (GRT-0228)
+     - -139.5 before, -29.0 when it stopped (flow constraints)
+     - -
+     - -
+     - -
+     - not run
+     - -
+     - :doc:`run17_release`
 
 Run 3 has 131,735 cells after synthesis, run 6 131,359, run 8 131,641
 and run 9 132,597, all in a core of 591.8 by 148.0 um (die 596.2 by 152.3 um). The
@@ -205,3 +235,10 @@ Its setup figure is the repair's own at global routing, its hold figure the
 one after the tree with placement parasitics. Run 16 is a quick placement
 (``FLOW_QUICK_PLACE=1``) of the same commit with the rebuilt power grid,
 made to measure the grid's drop on the new floorplan.
+
+Run 17 is a ``make signoff`` from a clean clone of commit e4f62a5 with an
+empty build folder. Run 18 continues it from its tree in a clean clone of
+commit fd8e04b, with the stages up to the tree taken from run 17's build
+folder, whose keys matched. Its figures are the sign-off run's, with
+extracted parasitics and propagated clocks. Run 19 ran the ECO stage of
+commit 2150127 on a copy of run 18's build folder.

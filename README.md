@@ -8,28 +8,41 @@ engine, and returns the old values of each batch to the DMA write engine as
 512-bit result lines. It is one flat level, `alderney_ave`, built on ASAP7
 with a seven-layer metal stack (M1 to M7) at 1.1 GHz, with 17 SRAM macros.
 
-![Routed layout of run 15](runs/img/run15_final_all.jpg)
+![Routed layout of release 1.0 (run 18)](runs/img/run18_final_small.jpg)
 
-The design is not signed off. Run 13 built it from a clean checkout
-through routing, fill and GDS, and the whole sign-off run in both modes
-ended in SIGNOFF FAIL (runs/run13_signoff.rst). Every miss is listed in
-`signoff/pending`.
+## Release 1.0
 
-Run 15 is the first run of the closure work on those misses
-(runs/run15_closure.rst). It builds 8 packet builders in place of 15,
-with the reset fixes that make the four-state check pass on the
-synthesized netlist, on a floorplan planned again for the frozen outline.
-One clock tree now holds the gated and ungated registers at the same mean
-arrival, and hold repair after the tree ends within its bound with 9,684
-buffers, against 23,495 at the bound in run 13. Setup is repaired on every
-failing endpoint after the tree and again after global routing, which
-routes without overflow. Detailed routing now runs to convergence: run 15
-routed in 42 minutes to four violations, all where the two return banks
-of a column abut, which the floorplan now separates. The
-power grid was rebuilt from run 13's drop split by layer, and a quick
-placement with it (run 16) reads 3.97% and 3.02% at a flat activity,
-against 3%. No sign-off run has read run 15 yet, so the table below still
-gives run 13's sign-off figures where run 15 has none.
+Release 1.0 is commit fd8e04b, built by run 18 (runs/run17_release.rst).
+It is not signed off. Its whole sign-off run (`make signoff
+SIGNOFF_FLAGS=--record`, figures in runs/signoff.csv) ended in SIGNOFF
+FAIL, and `signoff run signoff/alderney_ave.toml --release` on the same
+layout failed too. The layout routes clean: no routing violation, short
+or open, no DRC marker of the judged rules, no short or open in the traced
+layout. What keeps the block from sign-off is timing on routed wires, the
+port registers' clock skew, slew and the drop on VDD:
+
+| Miss | Limit | Release 1.0 (run 18) | Cause |
+| --- | --- | --- | --- |
+| Setup at SS | no violation | -139 ps, 66 endpoints | No repair on routed wires. The ECO stage that is to do it stopped on this layout (run 19). |
+| Hold, func (SS, TT, FF) | no violation | -29, -48, -58 ps, 400 endpoints at FF | `s_rsp_` capture registers clocked after the mean arrival that the port budgets count from |
+| Hold, shift at SS | no violation | -66 ps from `scan_in[4]` | Chains started on their latest leaf. The reorder now starts each on its earliest flop (after the release). |
+| Slew at SS | 320 ps | 732 pins, worst 614 ps | No slew repair on routed wires |
+| Port register skew, core_clk | 45.45 ps | 76.0 ps, 164 of 2,213 registers | The tree balances all registers to one mean and does not place port registers |
+| Clock pin slew at TT | 60 ps | 106.8 ps on 2 pins | Two leaves of the tree |
+| Static drop, VDD | 3% | 3.85% at return bank 2 (VSS 2.90% passes) | The grid's M5 and the feed pitch around the return banks |
+
+Four more checks of that run failed only on pending rows under
+which nothing failed any more (routing, DRC, LVS and record), and
+crossings failed on two registers that synthesis shares between the FIFO
+pointers' binary and Gray MSBs. The configuration now lists them, and the
+crossings check passes on run 18's layout with it. The project's own
+four-state check fails on the release's `scan_out`, which is unknown after
+reset. Each `scan_out` is now gated by `scan_en`, after the release.
+`signoff/pending` lists each miss with its figure.
+
+Later commits hold work for the next build, none of it yet in a routed
+run: the `scan_out` gates, the chain heads, the crossings entry and the
+ECO stage (off by default, `FLOW_ECO=1`).
 
 ## RTL freeze
 
@@ -52,39 +65,39 @@ nearest the planned size (commit "Eight packet builders in place of 15
 
 ## Targets and results
 
-| Target | Limit | Result | Run |
-| --- | --- | --- | --- |
-| Host cycles per batch, sustained | at most 16.0 | 16.000 | run 15 RTL (`signoff --only bench`, `+test=workload`) |
-| Host cycles per batch, worst destination mix | at most 16.0 | 16.000 | run 15 RTL (`signoff --only bench`, `+test=worstmix`) |
-| Response to first result line | at most 9 core cycles | 9 | run 15 RTL (`signoff --only bench`, `+test=latency`) |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | run 15 RTL (`signoff --only mutants`) |
-| RTL coverage | 90% lines and branches | 100% and 100% | run 15 RTL (`signoff --only coverage`) |
-| Core clock, setup at SS, extracted | no violation | -198 ps, 1,751 endpoints | run 13 |
-| Core clock, setup at SS, global routing | no violation | +0.07 ps after repair | run 15 |
-| Hold at SS, TT and FF, both modes, extracted | no violation | -88, -73 and -79 ps | run 13 |
-| Hold buffers after the tree | a few thousand | 9,684, repair within its bound | run 15 |
-| Four-state check after reset | no unknown control output, `scan_out` 0 | synthesized netlist passes; final netlist: control outputs known, `scan_out` unknown | run 15 (`make check-xprop`) |
-| Core clock, routed layout, OpenSTA with the flow's extraction (estimate) | no violation | setup -183 ps at SS, hold -62 ps at SS and -98 ps at FF | run 15 |
-| Utilization at floorplan | at most 48% | 42.78% | run 15 (`make check-util`) |
-| Instances | 123,772 planned (the synthesized count at 8 builders) | 123,772 after synthesis | run 15 |
-| Scan chains | at most about 800 flops | 40 chains, longest 707 | run 15 (`make flow-check`) |
-| SLVT share | at most 28% | 6.67% of 140,249 cells without taps, fill and decap | run 15 (`make check-vt`) |
-| Grid track shares | M7 25%, M4 to M6 10% | M7 24.7%, M6 8.8%, M5 6.5%, M4 0% | run 16 (`make flow-check`) |
-| Port register skew, core_clk | within 45.45 ps of the mean | 52.7 ps at SS, 11 of 2,247 registers over | run 13 |
-| Clock pin slew | at most 60 ps | 210 ps at TT, 218 pins over | run 13 |
-| Global routing overflow | none | 0 | run 15 |
-| Detailed routing | no violation | 28,557 markers, 2,391 shorts | run 13 |
-| Detailed routing, router count | no violation | 4 (M4 spacing at abutted return banks), no short | run 15 |
-| Static IR drop | 3% per rail | 6.96% VDD, 6.69% VSS (sign-off); 3.97% and 3.02% at a flat activity of 0.1 with the rebuilt grid | run 13; run 16 |
-| Power, workload window | none given | 182 mW, 111 mW of it in the SRAMs (estimate) | run 13 |
+Every figure below comes from run 18, the build of release 1.0 at commit
+fd8e04b, from its whole sign-off run unless the run column names a
+project check. Run 18 continued run 17 from its clock tree
+(runs/run17_release.rst).
 
-Run numbers refer to the table in [runs/README.rst](runs/README.rst). Run 13
-ran at commit 815a29e. Run 15 synthesized and placed at commit ee04056 with
-the request-pin change of commit 4b092c9, and built its tree and global
-routing at the content of commit a6b456a. Its detailed routing, fill and GDS
-ran from a second global route of that tree without the repair stage
-(`SKIP_INCREMENTAL_REPAIR=1` on the command line). Run 16 placed at commit 6fc8adf.
-The function figures of run 15 come from the RTL of commit 80e9ba2.
+| Target | Limit | Release 1.0 | Source |
+| --- | --- | --- | --- |
+| Host cycles per batch, sustained | at most 16.0 | 16.000 | sign-off bench, `+test=workload` |
+| Host cycles per batch, worst destination mix | at most 16.0 | 16.000 | sign-off bench, `+test=worstmix` |
+| Response to first result line | at most 9 core cycles | 9 | sign-off bench, `+test=latency` |
+| Mutants caught | 85% and 70% (control) | 29 of 30 and 17 of 20 | sign-off mutants |
+| RTL coverage | 90% lines and branches | 100% and 100% | sign-off coverage |
+| Gate-level simulation, equivalence | pass | pass (22 and 6 items) | sign-off gatesim, equiv |
+| Setup at SS, routed and extracted | no violation | -139 ps, 66 endpoints | sign-off slack |
+| Hold at SS, TT and FF, func | no violation | -29, -48 and -58 ps | sign-off slack |
+| Hold at SS, TT and FF, shift | no violation | -66, -60 and -59 ps | sign-off slack |
+| Slew | 320 ps | 732 pins over at SS, worst 614 ps | sign-off electrical |
+| Port register skew, core_clk | within 45.45 ps of the mean | 76.0 ps at SS, 164 of 2,213 registers over | sign-off clocks |
+| Clock pin slew | at most 60 ps | 106.8 ps at TT on 2 pins | sign-off clocks |
+| Static IR drop | 3% per rail | 3.85% VDD, 2.90% VSS | sign-off ir |
+| Routing | no violation, short or open | none | sign-off routing |
+| DRC (judged rules), LVS shorts and opens | none | none | sign-off drc, lvs |
+| Die area | at most 90,784 um2 | 90,783 um2 | sign-off goals |
+| Power, workload window | none given | 178.3 mW, 110.5 mW of it in the SRAMs (estimate) | sign-off power |
+| Instances | 123,772 planned | 123,755 after synthesis | sign-off size |
+| Utilization at floorplan | at most 48% | 42.78% | `make check-util` |
+| SLVT share | at most 28% | 6.33% | `make check-vt` |
+| Grid track shares | M7 25%, M4 to M6 10% | pass | `make check-grid` |
+| Four-state check after reset | no unknown control output, `scan_out` 0 | control outputs known, `scan_out` unknown | `make check-xprop` |
+| Scan chains | at most about 800 flops | 40 chains of 645 to 707 | `make check-scan` |
+| Hold buffers after the tree | a few thousand | 882, repair stopped with 473 endpoints left | run 17 tree stage |
+
+Run numbers refer to the table in [runs/README.rst](runs/README.rst).
 
 ## Building
 
@@ -108,8 +121,10 @@ as signed off.
 | `make checks` | The project's own checks on the built database |
 | `make ci` | What continuous integration runs |
 
-Between detailed routing and the final stage, `make flow-gds` runs one
-ECO round on the routed layout. `flow/scripts/eco.tcl` extracts the layout
+Between detailed routing and the final stage, `make flow-gds FLOW_ECO=1`
+runs one ECO round on the routed layout. It is off by default, since it
+has not yet routed a repaired layout: on run 18's layout it stopped in
+setup repair with `GRT-0228` from the incremental global route. `flow/scripts/eco.tcl` extracts the layout
 at both corners, repairs slew, capacitance, setup and hold, legalizes only
 the added and resized cells, and removes the wires of every net whose pins
 changed or moved and of the nets that detailed routing left violations on.
@@ -119,8 +134,7 @@ own, places the fill cells and extracts the layout again. Both logs
 violation counts before and after. Note that the detailed router still works
 over the whole layout when only a few thousand nets change: on run 15's
 layout its first iteration passed 13.5 GB within three minutes at two
-threads. Set `FLOW_ECO=0` to pass the routed layout to the final stage as it
-is.
+threads.
 
 The test command is `make ci`. It runs the function checks of `signoff`
 (lock, design, bench, mutants, coverage), the reference model and the
