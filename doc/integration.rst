@@ -72,10 +72,10 @@ the sources of its own IR analysis.
      - 16.208 + 40j, j = 0 to 3
 
 The block's own static drop adds to the drop of the top's grid up to the
-feed points, and the 3% limit is shared between the two. The last sign-off
-run read 6.96% on VDD and 6.69% on VSS on an earlier grid. The present
-grid reads 3.97% and 3.02% at a flat activity of 0.1 on a placement, which
-is an estimate and not a sign-off figure. Both figures rest on the SRAMs'
+feed points, and the 3% limit is shared between the two. Release 1.0 reads
+3.85% on VDD (26.9 mV, at return bank 2) and 2.90% on VSS at the
+workload's activity (178.3 mW in all, 110.5 mW of it in the SRAMs), so the
+block alone exceeds the shared VDD limit. These figures rest on the SRAMs'
 abstract views at 4 mW and 2.5 mW a macro.
 
 Resets
@@ -103,6 +103,32 @@ be at most 1.1 GHz and must not be spread upward.
 
 In shift mode both clock ports are driven at 10 ns by the tester, with
 ``scan_en`` high. There is no clock multiplexer in the block.
+
+The port budgets count from the mean clock arrival at the block's
+registers, and the constraints of each mode place every port delay there.
+Release 1.0 has these mean arrivals from the clock ports:
+
+.. list-table:: Mean clock arrival at the registers, release 1.0 (ps)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 578
+     - 444
+     - 368
+   * - ``host_clk``
+     - 204
+     - 150
+     - 119
+
+Balance the top's tree to these arrivals. The ``host_clk`` port registers
+lie within 28 ps of their mean. Those of ``core_clk`` spread by up to
+76 ps at SS (164 of 2,213 registers over the 45.45 ps that the port
+budgets allow), so the release misses its port budgets on those
+registers, mostly the ``s_rsp_`` capture registers of the scatter.
 
 Element map SRAM
 ----------------
@@ -139,6 +165,12 @@ ASAP7 scan flop has an inverting output, so every flop of a chain inverts
 the bit that passes it. The chain list of the release,
 ``alderney_ave_scan_chains.txt``, gives the flops of each chain in shift
 order, below a table of each chain's ports and shift clock.
+
+In release 1.0 each ``scan_out`` is driven by its chain's last flop, which
+has no reset, so ``scan_out`` is unknown after reset until the first
+shift. Tie it off or ignore it at the top in functional operation. Later
+builds drive each ``scan_out`` through an AND with ``scan_en``, so that it
+is 0 whenever ``scan_en`` is low.
 
 SRAM views
 ----------
@@ -188,6 +220,11 @@ extraction, since the ASAP7 rules hold a single process corner.
      - ``views/compare/model_compare.txt``, the port timing of each model
        against flat timing
 
+The obstructions of the LEF abstract end at the core edge, 2.16 um
+inside the outline, so a router can see the strip between the core and
+die edges as free. Keep the top's wires out of the block's outline
+whatever the abstract shows.
+
 The chain list is a copy of the flow's ``scan_chains.txt``, and the
 netlist target fails if a chain or one of its flops is missing from the
 netlist. Set ``VIEWS_CHAINS`` when the list lies outside the build folder.
@@ -201,7 +238,7 @@ written without on-chip variation derates and without driving cells on its
 inputs. Against flat timing of the block it is optimistic in three ways,
 which ``make views-compare`` measures.
 
-.. list-table:: Model optimism on run 15's layout (ps)
+.. list-table:: Model optimism on release 1.0, worst interface (ps)
    :header-rows: 1
 
    * - Measure
@@ -209,20 +246,20 @@ which ``make views-compare`` measures.
      - FF
      - Cause
    * - Latest input arrival for setup
-     - 41.0
-     - 26.6
+     - 38.5
+     - 25.5
      - No derate on the internal data and clock paths
    * - Earliest input arrival for hold
-     - 39.8
-     - 24.5
+     - 43.3
+     - 25.5
      - No derate on the internal data and clock paths
    * - Earliest clock to output
-     - 95.6
-     - 64.2
+     - 78.8
+     - 42.0
      - One delay per output, the latest path to it
 
 On the four interfaces the latest clock to output is pessimistic by 11 to
-21 ps, and on ``scan_out`` it is within 3.1 ps. With the derates removed on
+23 ps, and on ``scan_out`` it is within 4 ps. On run 15's layout, with the derates removed on
 both sides, the input figures agree within 8 ps at SS. Add the margins of
 the table to the block's input constraints and to hold on its outputs when
 you time the top with the models, or time the block flat with its netlist
