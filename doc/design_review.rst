@@ -165,21 +165,23 @@ Runs are named by their ``+test=`` argument in the testbench.
        of 25, and batches with more destinations than builders stay correct.
        The planned size is now the synthesized count, 123,772 cells.
      - Run 15 (synthesis), ``worstmix``, ``signoff --only
-       lock,design,bench,mutants,coverage``
+       lock,design,bench,mutants,coverage``; sign-off of run 18 (closed)
    * - C2
      - ``check-xprop`` failed: ``u_ingress.beat_count`` had no reset, and the
        result kind and last line were loaded before first written.
      - High
      - Both reset. The FIFO's write pointer keeps its reset as the last
        gate. The four-state bench also checks ``scan_out`` after reset.
-     - ``check-xprop`` on run 15's synthesized netlist
+     - ``check-xprop`` on run 15's synthesized netlist. On run 18's final
+       netlist only ``scan_out`` is unknown, now gated by ``scan_en`` and
+       not yet routed (open)
    * - C3
      - The macro row ended at x = 450 um in a 592 um core, leaving the east
        70 um empty and crowding the response logic.
      - High
      - Floorplan planned again (F1 to F5 above): the macro columns span the
        strip, and each section is sized from its units' logic.
-     - Placement of run 15
+     - Placement of run 15; routing of run 18 (closed)
    * - C4
      - Register arrivals spread over 120 ps behind five delay buffers, and
        hold repair stopped at its bound after 23,495 buffers.
@@ -187,32 +189,40 @@ Runs are named by their ``+test=`` argument in the testbench.
      - Gates sized and driving their registers, delay buffers ahead of the
        register tree, SRAMs on buffers of their own, hold margin 5 ps.
        Hold repair now ends within its bound, with 9,684 buffers, more than
-       the few thousand aimed at.
-     - Tree stage of run 15
+       the few thousand aimed at. Run 17's tree, on the platform's wire
+       estimate with leaves of 16 registers, needed 882 hold buffers and no
+       delay buffer, but left 473 endpoints and a port register skew of
+       76 ps, so the finding stays open.
+     - Tree stage of runs 15 and 17; sign-off clocks check of run 18
+       (open)
    * - C5
      - Detailed routing stopped after iteration 1 by setting.
      - High
      - Detailed routing runs to convergence, with cell padding and less of
        M2 and M3 for the global router. Run 15 converged to four M4 spacing
        violations at the abutted return banks, which now stand 0.48 um
-       apart.
-     - Detailed routing of run 15 (4 violations left)
+       apart. Run 18 routed in 35 minutes to no violation, and its
+       sign-off routing, DRC and LVS checks find nothing.
+     - Detailed routing and sign-off of run 18 (closed)
    * - C6
      - Setup was repaired on 5% of the failing endpoints, once after the
        tree, and no slew repair followed the scan reorder.
      - High
      - Full repair after the tree and again after global routing, where
-       ``repair_design`` runs in a session of its own. The ECO stage on the
-       routed database is not written yet.
-     - Tree and global routing stages of run 15
+       ``repair_design`` runs in a session of its own. The global router's
+       repair loop then cost over two hours and is off since run 18, whose
+       slew repair runs before routing. The ECO stage on the routed
+       database is written, but stopped on run 18's layout (GRT-0228), so
+       setup (-139 ps) and slew (732 pins) stay open.
+     - Tree stage of run 15; sign-off of run 18; ECO of run 19 (open)
    * - C7
      - Drop of 6.96% and 6.69% against 3%, hottest below the lowest feed row
        and at an SRAM.
      - High
      - Grid rebuilt from the drop split by layer (wider, denser M6, more fed
-       M7 straps, feed rows on M6 straps of their own net). Measured at
-       4.49% and 4.60% on run 13's placed layout, so still open.
-     - Drop analysis on run 13's layout; no whole run yet
+       M7 straps, feed rows on M6 straps of their own net). Run 18 reads
+       3.85% on VDD and 2.90% on VSS at the workload, so VDD stays open.
+     - Sign-off IR check of run 18 (VSS closed, VDD open)
    * - C8
      - ``check-util`` had no bound, so it could not fail.
      - Low
