@@ -292,7 +292,12 @@ Release bars
 
 ``signoff run signoff/alderney_ave.toml --release -j 3`` ran on run 18's
 layout beside the sign-off run. With the release bars an open item fails,
-so it ends in SIGNOFF FAIL on the same misses (RELEASE_LINE).
+so it ends in SIGNOFF FAIL on the same misses, with the open rows now
+counted as failures:
+
+.. code-block:: text
+
+   SIGNOFF FAIL alderney_ave (not signed off): 19 passed; failed: crossings, routing, ir, drc, lvs, slack, clocks, electrical, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 Views
 -----
@@ -357,8 +362,13 @@ stage:
    Error: eco.tcl, 96 GRT-0228
 
 A usage of 65535 is a counter that went below zero, so the incremental
-router removed more usage than it had counted on that edge. The cause is
-not found yet. Two candidates are untested: run 18's global route ran with
-other layer adjustments than the floorplan's, and the clock root nets carry
-a non-default rule, whose usage the router counts apart. No repaired layout was
-routed, and release 1.0 is run 18's layout.
+router removed more usage than it had counted on that edge.
+
+A second round on the same copy set the global route stage's layer
+adjustments (M4 and M6 0.15, M5 and M7 0.20) and took the non-default
+rule off the 22 clock nets that carry one. It stopped at the same edge
+with the same error, so neither difference between the sessions is the
+cause. In that round the router warned three times during setup repair
+that a net's guides did not cover its driver's output pin (GRT-0304, two
+hold buffers and one placement buffer), so those nets' routes were only
+partly restored from the guides, which is the likelier cause. No repaired layout was routed, and release 1.0 is run 18's layout.

@@ -78,24 +78,23 @@ set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
-# repair_timing switches to the routed parasitics source by itself on a routed layout, but
-# repair_design does not, so it is set here. A net that changes is then estimated from its
-# global route, and every other net keeps its extracted parasitics.
-est::set_parasitics_src detailed_routing
-
-# The resizer builds its buffer trees from the global routes, which a routed database holds only
-# as guides. Load them first: without them repair_design stopped on the first net it buffered
-# (RSZ-0074, found route to 1 pins, expected 2).
-if {![grt::have_routes]} {
-    error "eco: the routed database holds no global route guides"
-}
-log_cmd global_route -start_incremental
+# Estimate each net that repair changes from its Steiner tree, and keep the extracted
+# parasitics on every other net. With the routed source the resizer reroutes changed nets
+# in the incremental global router. On run 18's layout that router, loaded from the guides,
+# stopped setup repair on an edge whose usage had gone below zero (GRT-0228, usage 65535)
+# after warnings that some nets' guides left their driver pins uncovered (GRT-0304), and once
+# repair was done with Steiner estimates, its reroute of the 4,204 changed nets had not ended
+# after 20 minutes.
+est::set_parasitics_src placement
 
 repair_design_helper
 step_done "repair_design done"
 repair_timing_helper -setup
 step_done "setup repair done"
+set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+unset_dont_use $hold_cells
 repair_timing_helper -hold
+set_dont_use $hold_cells
 step_done "hold repair done"
 report_figures "after repair, changed nets estimated"
 step_done "figures after repair reported"
@@ -176,11 +175,26 @@ dict for {name net} $rerouted {
 }
 step_done "wires removed from [dict size $rerouted] nets"
 
-# Allow overflow in the global route of the changed nets. The usage of every other net is taken
-# from its guides, which cover more than its route, so the router reported congestion
-# (GRT-0116) on a layout whose global route had none. The overflow is printed, and detailed
-# routing is the judge.
-log_cmd global_route -end_incremental -allow_congestion -verbose
+# Route the changed nets globally
+# With detailed wires in the database the global router routes only the nets without wires,
+# and takes the other nets' wires off its capacity.
+dict for {name net} $rerouted {
+    $net clearGuides
+}
+source $::env(FASTROUTE_TCL)
+foreach {layer adjustment} {M4 0.15 M5 0.20 M6 0.15 M7 0.20} {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+log_cmd global_route -allow_congestion -verbose
+set unguided 0
+dict for {name net} $rerouted {
+    if {[$net getTermCount] > 1 && [llength [$net getGuides]] == 0} {
+        incr unguided
+    }
+}
+if {$unguided} {
+    error "eco: global routing left $unguided changed nets without guides"
+}
 step_done "global route of the changed nets done"
 
 # Write the placed layout with the changed nets unrouted

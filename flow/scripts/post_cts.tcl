@@ -243,9 +243,17 @@ report_tns -min
 # says so, so that the remaining misses are measured at sign-off instead of stopping the run.
 if {$::env(FLOW_REPAIR)} {
     repair_timing_helper -setup
+
+    # Free the hold buffers (HB1xp67 to HB4xp67) for hold repair alone, since the platform's
+    # *xp* pattern bars them. With plain buffers, hold repair on run 20's tree placed 8,878 of
+    # them, most on the s_rsp_ paths at the south edge, and global routing then overflowed
+    # there on 2,497 gcells.
+    set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+    unset_dont_use $hold_cells
     if {[catch {repair_timing_helper -hold -max_buffer_percent 15} message]} {
         puts "post_cts: hold repair stopped at its bound: $message"
     }
+    set_dont_use $hold_cells
     detailed_placement
     check_placement -verbose
 }
