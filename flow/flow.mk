@@ -9,8 +9,9 @@ FLOW_REPAIR ?= 1
 # 1 places without the timing- and routability-driven loops (flow/stages/place.mk)
 FLOW_QUICK_PLACE ?= 0
 # ECO round on the routed layout before the final stage (flow/scripts/eco.tcl); 0 passes the
-# routed layout with fill cells on as it is. Off until it routes: on run 18's layout it stopped
-# in setup repair with GRT-0228 (runs/run17_release.rst).
+# routed layout with fill cells on as it is. Off until it routes: on run 18's layout its repair
+# works, but detailed routing of the changed nets in a session of its own did not converge
+# (runs/run20_hold.rst).
 FLOW_ECO ?= 0
 
 FLOW_WORK := $(CURDIR)/build/alderney_ave

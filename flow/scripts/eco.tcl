@@ -177,13 +177,16 @@ step_done "wires removed from [dict size $rerouted] nets"
 
 # Route the changed nets globally
 # With detailed wires in the database the global router routes only the nets without wires,
-# and takes the other nets' wires off its capacity.
+# and takes the other nets' wires off its capacity. The layer adjustments, which keep room
+# for wires not yet drawn, are therefore set to zero. With the global route stage's settings
+# on top of the wires, run 18's 4,292 changed nets overflowed, and the router's extra rounds
+# took over a minute each.
 dict for {name net} $rerouted {
     $net clearGuides
 }
 source $::env(FASTROUTE_TCL)
-foreach {layer adjustment} {M4 0.15 M5 0.20 M6 0.15 M7 0.20} {
-    set_global_routing_layer_adjustment $layer $adjustment
+foreach layer {M2 M3 M4 M5 M6 M7} {
+    set_global_routing_layer_adjustment $layer 0
 }
 log_cmd global_route -allow_congestion -verbose
 set unguided 0
@@ -196,6 +199,20 @@ if {$unguided} {
     error "eco: global routing left $unguided changed nets without guides"
 }
 step_done "global route of the changed nets done"
+
+# Keep guides on the changed nets alone
+# Detailed routing assigns tracks to every net that has guides, over its wires too. With the
+# changed nets' guides alone it assigned 21,000 wires in place of 1.5 million on run 18's
+# layout, but in this fresh session it still counted 2.9 million violations at 30% of its
+# first round, as it did with every guide left in, so the stage stays off (FLOW_ECO=0).
+set unchanged_guides 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $rerouted [$net getName]] && [llength [$net getGuides]]} {
+        $net clearGuides
+        incr unchanged_guides
+    }
+}
+step_done "guides cleared on $unchanged_guides unchanged nets"
 
 # Write the placed layout with the changed nets unrouted
 remove_extraction
