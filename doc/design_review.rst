@@ -188,12 +188,15 @@ Runs are named by their ``+test=`` argument in the testbench.
      - High
      - Gates sized and driving their registers, delay buffers ahead of the
        register tree, SRAMs on buffers of their own, hold margin 5 ps.
-       Hold repair now ends within its bound, with 9,684 buffers, more than
-       the few thousand aimed at. Run 17's tree, on the platform's wire
-       estimate with leaves of 16 registers, needed 882 hold buffers and no
-       delay buffer, but left 473 endpoints and a port register skew of
-       76 ps, so the finding stays open.
-     - Tree stage of runs 15 and 17; sign-off clocks check of run 18
+       Hold repair now ends within its bound, with 9,684 buffers in run 15,
+       more than the few thousand aimed at. Run 17's tree, on the platform's
+       wire estimate with leaves of 16 registers, carried 14,825 hold
+       buffers (counted in its database) and left 473 endpoints. Run 21
+       frees the HB hold cells for hold repair and ends at +3.9 ps with
+       6,316 hold cells, most of them for the ``s_rsp_data`` capture
+       registers, which the tree clocks after the port registers' mean.
+       Port register skew was 76 ps in run 18, so the finding stays open.
+     - Tree stage of runs 15, 17 and 21; sign-off clocks check of run 18
        (open)
    * - C5
      - Detailed routing stopped after iteration 1 by setting.
@@ -212,9 +215,12 @@ Runs are named by their ``+test=`` argument in the testbench.
        ``repair_design`` runs in a session of its own. The global router's
        repair loop then cost over two hours and is off since run 18, whose
        slew repair runs before routing. The ECO stage on the routed
-       database is written, but stopped on run 18's layout (GRT-0228), so
-       setup (-139 ps) and slew (732 pins) stay open.
-     - Tree stage of run 15; sign-off of run 18; ECO of run 19 (open)
+       database repairs run 18's layout with Steiner estimates for the
+       changed nets (setup -139.5 to +1.0 ps, 737 slew misses to 82,
+       estimated), but detailed routing of the changed nets in a fresh
+       session did not converge, so setup and slew stay open.
+     - Tree stage of run 15; sign-off of run 18; ECO of runs 19 and 22
+       (open)
    * - C7
      - Drop of 6.96% and 6.69% against 3%, hottest below the lowest feed row
        and at an SRAM.

@@ -209,6 +209,36 @@ estimates. A dash means the stage did not produce the figure.
      - not run
      - -
      - :doc:`run17_release`
+   * - 20
+     - 2026-12-24
+     - Global routing, stopped with overflow (next build, first attempt)
+     - -97.2 (placement parasitics, after the tree)
+     - -3.07 (same)
+     - +5.0 (same)
+     - about 2,500 gcells
+     - not run
+     - -
+     - :doc:`run20_hold`
+   * - 21
+     - 2026-12-24
+     - Whole sign-off run on the routed layout (HB hold cells)
+     - -85.7 (SS, func; 51 endpoints)
+     - -1.09
+     - -34.8 (FF, func); -27.4 (SS, shift)
+     - 0
+     - 0
+     - 22,213 (sign-off cell area)
+     - :doc:`run20_hold`
+   * - 22
+     - 2026-12-24
+     - ECO round on run 18's layout, stopped in detailed routing
+     - -139.5 before, +1.0 after repair (flow constraints, changed nets estimated)
+     - -26.43 before, 0.00 after (same)
+     - -57.9 before, +5.0 after (FF, same)
+     - 0 (changed nets only)
+     - not converged, stopped
+     - -
+     - :doc:`run20_hold`
 
 Run 3 has 131,735 cells after synthesis, run 6 131,359, run 8 131,641
 and run 9 132,597, all in a core of 591.8 by 148.0 um (die 596.2 by 152.3 um). The

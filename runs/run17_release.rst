@@ -78,8 +78,10 @@ Clock tree (run 17)
 The gated and ungated ``core_clk`` registers now meet without a delay
 buffer (mean 692.2 against 693.5 ps). Setup repair after the tree took
 the worst path from -311.7 to +1.5 ps. Hold repair found 5,339 failing
-endpoints and inserted 882 buffers (run 15: 9,684), then stopped with
-``RSZ-0064`` at -96.8 ps:
+endpoints and stopped with ``RSZ-0064`` at -96.8 ps. Its last line gives
+882 buffers, but that counts the last pass only: the tree's database holds
+14,825 hold buffers by name (run 15: 9,684), counted after run 20
+(runs/run20_hold.rst):
 
 .. code-block:: text
 

@@ -77,7 +77,72 @@ The tree itself is as in run 20 (core_clk gated registers 657 to 765 ps,
 mean 698.7 ps, ungated mean 695.1 ps, SRAMs 671 to 812 ps, host_clk gated
 mean 253.6 ps, ungated 251.2 ps, placement parasitics at SS).
 
-RUN21_ROUTE
+Routing and sign-off (run 21)
+-----------------------------
+
+Before global routing, repair_design fixed 146 slew misses with 427
+buffers. Global routing took 6.4 minutes and ended after 9 rounds without
+overflow, at 2,330,100 um. Detailed routing took about 38 minutes and
+converged: 60,336 violations after iteration 0, 13,766 after iteration 1,
+then down to 12, 2 and 0. The whole ``make signoff SIGNOFF_FLAGS=--record
+FLOW_THREADS=10 SIGNOFF_THREADS=10`` from the tree stage took 129.5 minutes
+and ended with rc 0 and:
+
+.. code-block:: text
+
+   SIGNOFF OPEN (not signed off): 24 passed; open: ir, slack, clocks, electrical
+
+crossings, routing, drc and lvs passed. Figures of that run (sign-off's
+extraction, one corner at a time):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 21
+   * - Setup, SS func
+     - -85.7 ps on 51 endpoints (TNS -1.086 ns); worst
+       ``u_scatter.entry_head[332]`` to ``u_return_banks.g_bank[1].addr[0]``
+   * - Setup, TT and FF
+     - +113 ps, +189 ps
+   * - Hold, func (SS, TT, FF)
+     - -10.7, -12.5, -34.8 ps (332 endpoints at FF; worst
+       ``u_packetizer.bank_rd_row[23]`` to request bank 2 ``addr_in[7]``)
+   * - Hold, shift (SS, TT, FF)
+     - -27.4, -24.8, -34.8 ps (SS worst ``u_packetizer.entry_beat[735]``
+       to ``g_word[13].word_q[101]`` SI)
+   * - Slew misses
+     - 382 pins at SS, 189 at TT, 211 at FF; worst 596 ps
+   * - Port buffers
+     - fail: the 40 ``scan_out`` ports are driven by their AND gates
+       with no buffer
+   * - Port register skew
+     - 39.9 ps (pass; limit 45.45 ps)
+   * - Clock pin slew
+     - 112.7 ps at TT on 4 of 28,004 clock pins (fail)
+   * - Static drop
+     - VDD 3.84% (26.9 mV, at return bank 2), fail; VSS passes
+   * - Power
+     - 175.9 mW (110.5 mW of it in the SRAMs)
+   * - Cell area, wirelength
+     - 22,212.8 um2, 1,991,071 um; 140,410 placed cells
+   * - Mean clock arrival, core_clk (SS, TT, FF)
+     - 572, 437, 360 ps; host_clk 203, 149, 119 ps
+
+``make -k checks`` on the same build passed every check: check-xprop on the
+final netlist (``scan_out`` low after reset), SLVT 6.70% of cells, grid,
+layers, utilization 42.78%, and scan (40 chains, 771 shifts, no wrong bit).
+
+``make views views-load views-compare FLOW_THREADS=2`` on run 21 took 22.5
+minutes (rc 0). The timing model against flat timing on the final database
+(model minus flat): at SS, input setup up to +42.0 ps (``s_rsp_``), input
+hold down to -38.6 ps, output minimum delay up to +68.3 ps (``m_pkt_``); at
+FF, +25.0, -22.3 and +42.4 ps.
+
+Run 21's build directory was on a machine that was replaced afterwards, so
+its databases are not kept; the figures above are from its logs and
+sign-off report as read on that machine, and runs/signoff.csv holds its
+recorded row.
 
 ECO round on run 18's layout (run 22)
 -------------------------------------
