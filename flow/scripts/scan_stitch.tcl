@@ -148,9 +148,9 @@ proc scan_source {block name} {
     return $net
 }
 
-# Drive each scan_out port from the chain's last flop through an AND with scan_en, in place of
-# the port's tie cell or output buffer. A chain can end on a flop without reset, and without
-# the gate scan_out would stay unknown after reset in functional operation.
+# Drive each scan_out port from the chain's last flop through an AND with scan_en and a buffer,
+# in place of the port's tie cell or output buffer. A chain can end on a flop without reset,
+# and without the gate scan_out would stay unknown after reset in functional operation.
 set ::scan_dead_nets {}
 set ::scan_removed_cells 0
 set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
@@ -158,6 +158,13 @@ if {$gate_master eq "NULL"} {
     error "scan_stitch: no cell AND2x2_ASAP7_75t_L"
 }
 set scan_enable_net [scan_source $block scan_en]
+# Sign-off wants a buffer on every digital port. Run 21 left the 40 scan_out ports driven by
+# their AND gates alone (electrical: port_buffers), since the flow buffers the ports before
+# the chains are stitched.
+set ::scan_out_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+if {$::scan_out_buffer_master eq "NULL"} {
+    error "scan_stitch: no cell BUFx2_ASAP7_75t_L"
+}
 
 proc drive_scan_out {block name source enable master index} {
     set bterm [$block findBTerm $name]
@@ -182,21 +189,31 @@ proc drive_scan_out {block name source enable master index} {
         }
     }
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "scan_out_gate_${index}_y"]
+        set net [odb::dbNet_create $block "scan_out_port_${index}"]
         $bterm connect $net
     }
 
-    # Place the gate at the port, inside the core
+    # Place the gate and the port's output buffer at the port, inside the core. The gate
+    # drives the port through a buffer of its own, as every other output port is driven.
     set gate [odb::dbInst_create $block $master "scan_out_gate_$index"]
+    set gate_net [odb::dbNet_create $block "scan_out_gate_${index}_y"]
     [$gate findITerm A] connect $source
     [$gate findITerm B] connect $enable
-    [$gate findITerm Y] connect $net
+    [$gate findITerm Y] connect $gate_net
+    set buffer [odb::dbInst_create $block $::scan_out_buffer_master "scan_out_buffer_$index"]
+    [$buffer findITerm A] connect $gate_net
+    [$buffer findITerm Y] connect $net
+    # Timing repair would otherwise take the buffer out again as redundant
+    $buffer setDoNotTouch 1
     set core [$block getCoreArea]
     set pin [$bterm getBBox]
-    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$pin xMin]))}]
-    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$pin yMin]))}]
-    $gate setLocation $x $y
-    $gate setPlacementStatus PLACED
+    foreach cell [list $gate $buffer] {
+        set cell_master [$cell getMaster]
+        set x [expr {max([$core xMin], min([$core xMax] - [$cell_master getWidth], [$pin xMin]))}]
+        set y [expr {max([$core yMin], min([$core yMax] - [$cell_master getHeight], [$pin yMin]))}]
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+    }
 }
 
 # Stitch
