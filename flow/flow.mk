@@ -8,10 +8,9 @@ FLOW_THREADS ?= 8
 FLOW_REPAIR ?= 1
 # 1 places without the timing- and routability-driven loops (flow/stages/place.mk)
 FLOW_QUICK_PLACE ?= 0
-# ECO round on the routed layout before the final stage (flow/scripts/eco.tcl); 0 passes the
-# routed layout with fill cells on as it is. Off until it routes: on run 18's layout its repair
-# works, but detailed routing of the changed nets in a session of its own did not converge
-# (runs/run20_hold.rst).
+# ECO round inside the detailed routing session (flow/scripts/eco_drt.tcl): repair on the
+# extracted layout, then detailed routing again of the changed nets; 0 leaves the layout as
+# first routed.
 FLOW_ECO ?= 0
 
 FLOW_WORK := $(CURDIR)/build/alderney_ave
@@ -44,8 +43,7 @@ PLACE_INPUTS := flow/stages/place.mk \
 	$(addprefix flow/scripts/,soften_channels.tcl post_global_place.tcl scan_stitch.tcl fanout_trees.tcl)
 CTS_INPUTS := flow/stages/cts.mk $(addprefix flow/scripts/,pre_cts.tcl clock_trunk.tcl scan_paths.tcl scan_reorder.tcl post_cts.tcl)
 ROUTE_INPUTS := flow/stages/route.mk flow/scripts/pre_grt.tcl
-DRT_INPUTS := flow/stages/drt.mk
-ECO_INPUTS := $(addprefix flow/scripts/,eco.tcl eco_route.tcl eco_figures.tcl)
+DRT_INPUTS := flow/stages/drt.mk $(if $(filter 1,$(FLOW_ECO)),$(addprefix flow/scripts/,eco_drt.tcl eco_figures.tcl))
 FINAL_INPUTS := flow/stages/final.mk flow/scripts/unique_net_names.tcl
 
 # Stage keys
@@ -65,9 +63,8 @@ $(eval $(call stage_key,floorplan,$(FLOW_STAMPS)/synth.key,$(FLOORPLAN_INPUTS)))
 $(eval $(call stage_key,place,$(FLOW_STAMPS)/floorplan.key,$(PLACE_INPUTS),quick=$(FLOW_QUICK_PLACE)))
 $(eval $(call stage_key,cts,$(FLOW_STAMPS)/place.key,$(CTS_INPUTS)))
 $(eval $(call stage_key,route,$(FLOW_STAMPS)/cts.key,$(ROUTE_INPUTS)))
-$(eval $(call stage_key,drt,$(FLOW_STAMPS)/route.key,$(DRT_INPUTS)))
-$(eval $(call stage_key,eco,$(FLOW_STAMPS)/drt.key,$(ECO_INPUTS),eco=$(FLOW_ECO)))
-$(eval $(call stage_key,final,$(FLOW_STAMPS)/eco.key,$(FINAL_INPUTS)))
+$(eval $(call stage_key,drt,$(FLOW_STAMPS)/route.key,$(DRT_INPUTS),eco=$(FLOW_ECO)))
+$(eval $(call stage_key,final,$(FLOW_STAMPS)/drt.key,$(FINAL_INPUTS)))
 
 .PHONY: flow_force
 flow_force:
@@ -98,20 +95,14 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/route.key $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt
 
 $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_STAMPS)/drt.key $(FLOW_RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell
-
-# ECO round on the routed layout; the final stage reads 5_route.odb either way
-# Repair and routing run in sessions of their own, so that the parasitics and timing graph of
-# the repair do not stay in memory under the detailed router.
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco.key $(FLOW_RESULTS)/5_3_fillcell.odb
 ifeq ($(FLOW_ECO),1)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_repair
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
-	cp $(FLOW_RESULTS)/5_5_eco_route.odb $@
+	$(ORFS) do-5_2_route do-5_3_fillcell KEEP_VARS=1 POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scripts/eco_drt.tcl
 else
-	$(ORFS) do-5_route
+	$(ORFS) do-5_2_route do-5_3_fillcell
 endif
-	$(ORFS) do-5_route.sdc
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/drt.key $(FLOW_RESULTS)/5_3_fillcell.odb
+	$(ORFS) do-5_route do-5_route.sdc
 
 # Metal fill, final report and extraction, GDS
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/final.key $(FLOW_RESULTS)/5_route.odb

@@ -1,49 +1,24 @@
-# ECO repair on the routed layout
+# ECO round inside the detailed routing session
+#
+# Sourced as POST_DETAIL_ROUTE_TCL once detailed routing has converged (FLOW_ECO=1). The
+# routed layout is extracted, slew, capacitance, setup and hold are repaired against the
+# flow constraints, the new and resized cells are legalized with every other cell held, the
+# wires of each net whose pins changed or moved are removed, and detailed routing runs again
+# in this session. The router keeps its design between calls in one session and routes only
+# what changed; in a session of its own it started over on run 18's layout and counted
+# 2.9 million violations in its first round (runs/run20_hold.rst).
+#
+# The flow erases the other stages' variables before detailed routing, so the margins and
+# padding that repair reads are kept by the make rule (KEEP_VARS).
 
-source $::env(SCRIPTS_DIR)/load.tcl
 source [file join $::env(FLOW_DIR) scripts eco_figures.tcl]
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+if {![info exists ::all_args]} {
+    error "eco: the detailed routing arguments (all_args of the flow's detail_route.tcl) are not set"
+}
 set block [ord::get_db_block]
-set step_start [clock seconds]
+set ::step_start [clock seconds]
 
-proc routing_violations {} {
-    set category [[ord::get_db_block] findMarkerCategory DRC]
-    if {$category eq "NULL"} {
-        return 0
-    }
-    return [$category getMarkerCount]
-}
-
-# Figures of the layout as routed
-extract_routed before
-step_done "routed layout extracted"
-read_flow_constraints
-step_done "constraints read"
-report_figures before [routing_violations]
-step_done "figures before reported"
-
-# Collect the nets that detailed routing left violations on
-set violation_nets [dict create]
-if {[routing_violations]} {
-    set drc_report [file join $::env(REPORTS_DIR) 5_route_drc.rpt]
-    set stream [open $drc_report]
-    foreach line [split [read $stream] "\n"] {
-        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                error "eco: net $name of $drc_report is not in the design"
-            }
-            if {![$net isSpecial]} {
-                dict set violation_nets $name $net
-            }
-        }
-    }
-    close $stream
-}
-puts "eco: [routing_violations] routing violations on [dict size $violation_nets] nets"
-
-# Record every cell and the pins of every net
-proc cell_states {} {
+proc eco_cell_states {} {
     set states [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
         dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -51,7 +26,7 @@ proc cell_states {} {
     return $states
 }
 
-proc net_pins {net} {
+proc eco_net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
         lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -62,31 +37,35 @@ proc net_pins {net} {
     return [lsort $pins]
 }
 
-log_cmd remove_fillers
-set cells_before [cell_states]
+# Keep the layout as first routed, to compare with
+log_cmd write_db [file join $::env(RESULTS_DIR) 5_2_route_before_eco.odb]
+step_done "layout before the ECO written"
+
+# Figures of the layout as routed
+extract_routed before
+step_done "routed layout extracted"
+read_flow_constraints
+report_figures before [drt::detailed_route_num_drvs]
+step_done "figures before reported"
+
+set cells_before [eco_cell_states]
 set pins_before [dict create]
 foreach net [$block getNets] {
     if {![$net isSpecial]} {
-        dict set pins_before [$net getName] [net_pins $net]
+        dict set pins_before [$net getName] [eco_net_pins $net]
     }
 }
-step_done "fill cells removed, [dict size $cells_before] cells and [dict size $pins_before] nets recorded"
+step_done "[dict size $cells_before] cells and [dict size $pins_before] nets recorded"
 
-# Repair slew, capacitance, setup and hold
+# Repair. Each net that repair changes is estimated from its Steiner tree; every other net
+# keeps its extracted parasitics. With the routed source the resizer would reroute each
+# changed net in the incremental global router, which stopped on run 18's layout with
+# GRT-0228 (runs/run17_release.rst).
 set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-
-# Estimate each net that repair changes from its Steiner tree, and keep the extracted
-# parasitics on every other net. With the routed source the resizer reroutes changed nets
-# in the incremental global router. On run 18's layout that router, loaded from the guides,
-# stopped setup repair on an edge whose usage had gone below zero (GRT-0228, usage 65535)
-# after warnings that some nets' guides left their driver pins uncovered (GRT-0304), and once
-# repair was done with Steiner estimates, its reroute of the 4,204 changed nets had not ended
-# after 20 minutes.
 est::set_parasitics_src placement
-
 repair_design_helper
 step_done "repair_design done"
 repair_timing_helper -setup
@@ -97,7 +76,6 @@ repair_timing_helper -hold
 set_dont_use $hold_cells
 step_done "hold repair done"
 report_figures "after repair, changed nets estimated"
-step_done "figures after repair reported"
 
 # Sort the cells into added, resized and unchanged
 set added {}
@@ -121,7 +99,7 @@ dict for {name state} $cells_before {
 }
 puts "eco: [llength $added] cells added, [llength $resized] resized, $removed removed"
 
-# Legalize only the added and resized cells
+# Legalize the added and resized cells alone
 set locked {}
 foreach inst $unchanged {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -149,13 +127,13 @@ foreach inst [concat $unchanged $resized] {
 step_done "detailed placement done, $moved cells moved"
 
 # Remove the wires of every net whose pins changed or moved
-set rerouted $violation_nets
+set rerouted [dict create]
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
     }
     set name [$net getName]
-    set pins [net_pins $net]
+    set pins [eco_net_pins $net]
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
         dict set rerouted $name $net
         continue
@@ -172,18 +150,14 @@ dict for {name net} $rerouted {
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
+    $net clearGuides
 }
 step_done "wires removed from [dict size $rerouted] nets"
 
-# Route the changed nets globally
-# With detailed wires in the database the global router routes only the nets without wires,
-# and takes the other nets' wires off its capacity. The layer adjustments, which keep room
-# for wires not yet drawn, are therefore set to zero. With the global route stage's settings
-# on top of the wires, run 18's 4,292 changed nets overflowed, and the router's extra rounds
-# took over a minute each.
-dict for {name net} $rerouted {
-    $net clearGuides
-}
+# Guides for the changed nets. With detailed wires in the database the global router routes
+# only the nets without wires and takes the other wires off its capacity, so the layer
+# adjustments that keep room for wires not yet drawn are zero here (run 22: 2,241 nets in
+# 42 s without overflow).
 source $::env(FASTROUTE_TCL)
 foreach layer {M2 M3 M4 M5 M6 M7} {
     set_global_routing_layer_adjustment $layer 0
@@ -200,23 +174,37 @@ if {$unguided} {
 }
 step_done "global route of the changed nets done"
 
-# Keep guides on the changed nets alone
-# Detailed routing assigns tracks to every net that has guides, over its wires too. With the
-# changed nets' guides alone it assigned 21,000 wires in place of 1.5 million on run 18's
-# layout, but in this fresh session it still counted 2.9 million violations at 30% of its
-# first round, as it did with every guide left in, so the stage stays off (FLOW_ECO=0).
-set unchanged_guides 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && ![dict exists $rerouted [$net getName]] && [llength [$net getGuides]]} {
-        $net clearGuides
-        incr unchanged_guides
+# Detailed routing again, in this session. A pin next to a new cell can lose its access
+# points while its net keeps its old wire, and the router then stops with DRT-1231: remove
+# that net's wire and route again, three times at most.
+remove_extraction
+for {set attempt 1} {1} {incr attempt} {
+    puts "eco: detailed route, attempt $attempt"
+    if {![catch {tee -variable route_log detailed_route {*}$::all_args} message]} {
+        break
+    }
+    if {![regexp {Pin (\S+) does not have access point} $route_log match pin] || $attempt > 3} {
+        error "eco: detailed route failed: $message"
+    }
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        error "eco: detailed route failed on $pin, which is not an instance pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    puts "eco: $pin has no access point, routing [$net getName] again"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
     }
 }
-step_done "guides cleared on $unchanged_guides unchanged nets"
+set violations [drt::detailed_route_num_drvs]
+step_done "detailed route after the ECO done, $violations routing violations"
 
-# Write the placed layout with the changed nets unrouted
+extract_routed after
+step_done "routed layout extracted"
+report_figures after $violations
 remove_extraction
-log_cmd write_db [file join $::env(RESULTS_DIR) 5_4_eco_repair.odb]
 puts "eco: [llength $added] cells added, [llength $resized] resized, $moved moved, $removed removed,\
-    [dict size $rerouted] nets to route"
-step_done "database written"
+    [dict size $rerouted] nets routed again, $violations routing violations left"
+step_done "figures after reported"
