@@ -83,6 +83,8 @@ while {[string match BUF* [[$gate getMaster] getName]]} {
 }
 set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_out_fault_buffer]
 [$buffer findITerm A] connect [[$gate findITerm A] getNet]
+# The stitched port buffer is marked don't-touch against timing repair
+[$port_driver getInst] setDoNotTouch 0
 $port_driver disconnect
 [$buffer findITerm Y] connect $port_net
 $buffer setLocation {*}[$gate getLocation]
