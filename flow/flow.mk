@@ -41,7 +41,8 @@ FLOORPLAN_INPUTS := flow/stages/floorplan.mk flow/sdc/flow.sdc flow/sdc/alderney
 	$(addprefix flow/scripts/,plan.tcl pins.tcl scan_swap.tcl macros.tcl channels.tcl pdn.tcl)
 PLACE_INPUTS := flow/stages/place.mk \
 	$(addprefix flow/scripts/,soften_channels.tcl post_global_place.tcl scan_stitch.tcl fanout_trees.tcl)
-CTS_INPUTS := flow/stages/cts.mk $(addprefix flow/scripts/,pre_cts.tcl clock_trunk.tcl scan_paths.tcl scan_reorder.tcl post_cts.tcl)
+CTS_INPUTS := flow/stages/cts.mk $(addprefix flow/scripts/,pre_cts.tcl clock_trunk.tcl scan_paths.tcl scan_reorder.tcl post_cts.tcl \
+	port_skew.tcl)
 ROUTE_INPUTS := flow/stages/route.mk flow/scripts/pre_grt.tcl
 DRT_INPUTS := flow/stages/drt.mk
 ECO_INPUTS := $(addprefix flow/scripts/,eco.tcl eco_route.tcl eco_figures.tcl)

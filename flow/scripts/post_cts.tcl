@@ -216,6 +216,12 @@ foreach entry $::alderney_macro_clocks {
 }
 detailed_placement
 
+# Move the port registers that the tree left far from the mean clock arrival. Sign-off allows
+# each register on a port path 5% of the period around the mean of all registers, and the tree
+# builder balances only that mean, leaving each port register wherever its leaf falls.
+estimate_parasitics -placement
+source [file join $::env(FLOW_DIR) scripts port_skew.tcl]
+
 # Read the constraints again with propagated clocks, so that port budgets follow the tree
 set ::clock_tree_built 1
 source $::env(ALDERNEY_SDC)
@@ -223,7 +229,7 @@ source [file join $::env(FLOW_DIR) scripts scan_paths.tcl]
 estimate_parasitics -placement
 report_clock_skew
 
-report_clock_arrivals "after the gates and SRAMs are joined"
+report_clock_arrivals "after the gates, SRAMs and port registers are joined"
 report_worst_slack -max
 report_worst_slack -min
 report_tns -min
