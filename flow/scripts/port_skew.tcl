@@ -169,11 +169,17 @@ proc skew_measure {clock nets ports label} {
     return [list $arrivals $means]
 }
 
-# Worst offset over the corners after a shift of each corner's arrival
+# Worst offset over the corners after a shift of each corner's arrival. A shift without a
+# corner's arrival comes from a pin that timing has not reached yet, such as the input of a
+# buffer placed earlier in the same pass, and scores as no better than any other (run 23
+# stopped on it with 'key "slow" not known in dictionary').
 proc skew_score {offsets shift} {
     set worst 0.0
     foreach item $offsets {
         dict for {corner offset} $item {
+            if {![dict exists $shift $corner]} {
+                return 1e9
+            }
             set worst [expr {max($worst, abs($offset + [dict get $shift $corner]))}]
         }
     }
