@@ -3,10 +3,11 @@
 # Sourced as POST_DETAIL_ROUTE_TCL once detailed routing has converged (FLOW_ECO=1). The
 # routed layout is extracted, slew, capacitance, setup and hold are repaired against the
 # flow constraints, the new and resized cells are legalized with every other cell held, the
-# wires of each net whose pins changed or moved are removed, and detailed routing runs again
-# in this session. The router keeps its design between calls in one session and routes only
-# what changed; in a session of its own it started over on run 18's layout and counted
-# 2.9 million violations in its first round (runs/run20_hold.rst).
+# wires of each net whose pins changed or moved are removed, the incremental global router
+# routes those nets, and detailed routing runs again in this session, over
+# what the global router gives it; in a session of its own, on run 18's layout, it counted
+# 2.9 million violations in its first round (runs/run20_hold.rst). On a small test design
+# the second call routed every net again and converged as fast as the first.
 #
 # The flow erases the other stages' variables before detailed routing, so the margins and
 # padding that repair reads are kept by the make rule (KEEP_VARS).
@@ -61,6 +62,14 @@ step_done "[dict size $cells_before] cells and [dict size $pins_before] nets rec
 # keeps its extracted parasitics. With the routed source the resizer would reroute each
 # changed net in the incremental global router, which stopped on run 18's layout with
 # GRT-0228 (runs/run17_release.rst).
+# The global router takes its routes from the guides, so that it can route the changed nets
+# again at the end. Without it, guides written afresh for the changed nets left pins of
+# unchanged nets uncovered on a small test design, and detailed routing stopped with
+# "pin not visited".
+source $::env(FASTROUTE_TCL)
+log_cmd global_route -start_incremental
+step_done "global routes loaded from the guides"
+
 set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
@@ -150,19 +159,11 @@ dict for {name net} $rerouted {
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
-    $net clearGuides
 }
 step_done "wires removed from [dict size $rerouted] nets"
 
-# Guides for the changed nets. With detailed wires in the database the global router routes
-# only the nets without wires and takes the other wires off its capacity, so the layer
-# adjustments that keep room for wires not yet drawn are zero here (run 22: 2,241 nets in
-# 42 s without overflow).
-source $::env(FASTROUTE_TCL)
-foreach layer {M2 M3 M4 M5 M6 M7} {
-    set_global_routing_layer_adjustment $layer 0
-}
-log_cmd global_route -allow_congestion -verbose
+# Guides for the changed nets
+log_cmd global_route -end_incremental
 set unguided 0
 dict for {name net} $rerouted {
     if {[$net getTermCount] > 1 && [llength [$net getGuides]] == 0} {
