@@ -181,7 +181,8 @@ step_done "global route of the changed nets done"
 remove_extraction
 for {set attempt 1} {1} {incr attempt} {
     puts "eco: detailed route, attempt $attempt"
-    if {![catch {tee -variable route_log detailed_route {*}$::all_args} message]} {
+    set route_log ""
+    if {![catch {tee -variable route_log [list detailed_route {*}$::all_args]} message]} {
         break
     }
     if {![regexp {Pin (\S+) does not have access point} $route_log match pin] || $attempt > 3} {
