@@ -83,6 +83,8 @@ set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 unset_dont_use $hold_cells
 repair_timing_helper -hold
 set_dont_use $hold_cells
+source [file join $::env(FLOW_DIR) scripts hold_mend.tcl]
+hold_mend 0 60
 step_done "hold repair done"
 report_figures "after repair, changed nets estimated"
 

@@ -7,6 +7,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 log_cmd estimate_parasitics -placement
 repair_design_helper
 
+# Hold cells for the endpoints that hold repair after the tree left short
+source [file join $::env(FLOW_DIR) scripts hold_mend.tcl]
+hold_mend 0 60
+
 # Legalize the new buffers
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
