@@ -173,8 +173,9 @@ Runs are named by their ``+test=`` argument in the testbench.
      - Both reset. The FIFO's write pointer keeps its reset as the last
        gate. The four-state bench also checks ``scan_out`` after reset.
      - ``check-xprop`` on run 15's synthesized netlist. On run 18's final
-       netlist only ``scan_out`` is unknown, now gated by ``scan_en`` and
-       not yet routed (open)
+       netlist only ``scan_out`` was unknown; each is now gated by
+       ``scan_en``, and ``check-xprop`` passes on run 21's final netlist
+       (closed)
    * - C3
      - The macro row ended at x = 450 um in a 592 um core, leaving the east
        70 um empty and crowding the response logic.
@@ -195,9 +196,14 @@ Runs are named by their ``+test=`` argument in the testbench.
        frees the HB hold cells for hold repair and ends at +3.9 ps with
        6,316 hold cells, most of them for the ``s_rsp_data`` capture
        registers, which the tree clocks after the port registers' mean.
-       Port register skew was 76 ps in run 18, so the finding stays open.
-     - Tree stage of runs 15, 17 and 21; sign-off clocks check of run 18
-       (open)
+       Port register skew was 76 ps in run 18 and 39.9 ps (within its
+       limit) in run 21; clock pin slew missed on 4 pins in run 21. Run
+       23's tree adds the port register step (core_clk port registers
+       within -22.0 to +44.9 ps of the mean at SS) and hold cells for the
+       endpoints that hold repair leaves short (35 before global routing).
+       The finding stays open on the hold cell count and the clock pin slew.
+     - Tree stage of runs 15, 17, 21 and 23; sign-off clocks check of runs
+       18 and 21 (open)
    * - C5
      - Detailed routing stopped after iteration 1 by setting.
      - High
@@ -218,17 +224,26 @@ Runs are named by their ``+test=`` argument in the testbench.
        database repairs run 18's layout with Steiner estimates for the
        changed nets (setup -139.5 to +1.0 ps, 737 slew misses to 82,
        estimated), but detailed routing of the changed nets in a fresh
-       session did not converge, so setup and slew stay open.
-     - Tree stage of run 15; sign-off of run 18; ECO of runs 19 and 22
-       (open)
+       session did not converge. The ECO round now runs inside the
+       detailed routing session and converged on the flow's small example;
+       on this design it was stopped before it ran (run 24), so setup (-85.7
+       ps at SS in run 21) and slew (382 pins) stay open.
+     - Tree stage of run 15; sign-off of runs 18 and 21; ECO of runs 19,
+       22 and 24 (open)
    * - C7
      - Drop of 6.96% and 6.69% against 3%, hottest below the lowest feed row
        and at an SRAM.
      - High
      - Grid rebuilt from the drop split by layer (wider, denser M6, more fed
        M7 straps, feed rows on M6 straps of their own net). Run 18 reads
-       3.85% on VDD and 2.90% on VSS at the workload, so VDD stays open.
-     - Sign-off IR check of run 18 (VSS closed, VDD open)
+       3.85% on VDD and 2.90% on VSS at the workload, and run 21 3.84% on
+       VDD. Run 23 has the grid sized from the rails' maps (M5 straps 0.216
+       um, M6 VDD straps 0.544 um, a VDD strap for the bottom rows, one SRAM
+       grid per macro).
+       Its drop is not yet judged: run 23 had not reached sign-off at
+       hand-in.
+     - Sign-off IR check of runs 18 and 21 (VSS closed,
+       VDD open)
    * - C8
      - ``check-util`` had no bound, so it could not fail.
      - Low

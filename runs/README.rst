@@ -239,6 +239,26 @@ estimates. A dash means the stage did not produce the figure.
      - not converged, stopped
      - -
      - :doc:`run20_hold`
+   * - 23
+     - 2026-12-24
+     - Routed and finished; sign-off run not ended at hand-in
+     - -23.2 (placement parasitics, after the tree)
+     - -0.31 (same)
+     - -1.9 (same, after the hold cells before global routing)
+     - 0 (6 rounds)
+     - 0 (detailed routing)
+     - -
+     - :doc:`run23_eco`
+   * - 24
+     - 2026-12-24
+     - Run 23's build with the ECO round in the routing session; stopped in detailed routing before the ECO
+     - -
+     - -
+     - -
+     - 0 (run 23's global route)
+     - 28,564 at 70% of iteration 1, stopped
+     - -
+     - :doc:`run23_eco`
 
 Run 3 has 131,735 cells after synthesis, run 6 131,359, run 8 131,641
 and run 9 132,597, all in a core of 591.8 by 148.0 um (die 596.2 by 152.3 um). The

@@ -1,0 +1,133 @@
+Runs 23 and 24: new grid, port register step, and the ECO in the routing session
+================================================================================
+
+Both runs are one build from a clean clone. Synthesis and placement ran at
+commit d3de6f8 (``make flow-cts FLOW_THREADS=8``), the first build with
+the grid of the IR-drop branch (M5 straps 0.216 um, M6 VDD straps 0.544 um,
+a VDD strap of its own for the bottom rows, one SRAM grid per macro) and a
+buffer after each ``scan_out`` gate. The tree stage was then built again at
+289a7cc, with the port register step, and global routing at cafc818; the
+stage keys kept synthesis and placement, whose inputs did not change. The
+build folder was then copied, and from there:
+
+* run 23 is ``make signoff SIGNOFF_FLAGS=--record FLOW_THREADS=6
+  SIGNOFF_THREADS=6`` at cafc818 (no ECO);
+* run 24 is ``make signoff SIGNOFF_FLAGS=--record FLOW_ECO=1
+  FLOW_THREADS=8 SIGNOFF_THREADS=8`` at cafc818, with the ECO round inside
+  the detailed routing session.
+
+Stage times at 8 threads: synthesis 4.3 minutes, floorplan 3.0, global
+placement 19.2 (timing- and routability-driven), resizing and detailed
+placement 5.0, tree 24.7, global routing 12.5.
+
+Tree stage
+----------
+
+First build of the tree, at d3de6f8 (without the port register step):
+setup repair ended at -29.2 ps and hold repair stopped with RSZ-0064 at
+-81.0 ps, having spent its last 5,000 iterations on one endpoint,
+``u_scatter.valid_sampled`` (the ``s_rsp_valid`` capture register). Its
+hold path, read in OpenROAD on the tree's database with placement
+parasitics:
+
+.. code-block:: text
+
+   603.1  u_sorter.entry[175]$_DFF_P_/CLK   reference register of the port budget
+   658.0  u_scatter.valid_sampled$_DFF_P_/D  data (input1092, 3 loads)
+   725.1  u_scatter.valid_sampled$_DFF_P_/CLK (clkbuf_leaf_479, 62.5 ps leaf)
+   -81.0  slack (VIOLATED)
+
+The port's input buffer also drives a path with 28 ps of setup slack, and
+hold repair did not put cells in front of the register alone.
+
+Second build, at 289a7cc: the port register step stopped the stage with
+``key "slow" not known in dictionary``, because a candidate pin was the
+input of a buffer placed earlier in the same pass and had no arrival yet.
+Such a candidate now scores as unusable. Third build, at 289a7cc with that
+fix: the port register step moved the core_clk port registers from -26.9 to
++44.3 ps of the mean (223 beyond 30 ps) to -22.0 to +44.9 ps (91 beyond
+30 ps) at SS, and from -18.8..+35.6 to -17.2..+40.1 ps at FF. Clock
+arrivals after the tree (placement parasitics, SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pins
+     - Arrival
+     - Mean
+   * - core_clk gated registers (16,434)
+     - 657.7 to 797.2 ps
+     - 701.9 ps
+   * - core_clk ungated registers (8,987)
+     - 674.7 to 837.9 ps
+     - 714.0 ps
+   * - SRAMs (17)
+     - 689.0 to 861.7 ps
+     - 766.7 ps
+   * - host_clk registers (2,583)
+     - 222.9 to 267.4 ps
+     - 254.5 and 250.8 ps
+
+Setup repair ended at -23.2 ps (TNS -0.31 ns), and hold repair again stopped
+at -76.7 ps on ``u_scatter.valid_sampled``. The step in front of global
+routing (cafc818, ``flow/scripts/hold_mend.tcl``) now puts HB4xp67 cells in
+front of each data pin still short of hold, one a round, where setup slack
+is at least 60 ps. Tried on this tree's database it took
+``valid_sampled`` to +3.6 ps with two cells. In run 23's global routing
+stage, after the slew repair (122 slew and 13 capacitance misses, 343
+buffers), it added 35 cells in three rounds: 32 in the first (led by
+``valid_sampled`` at -76.7 ps, return bank 7's ``wd_in[50]`` at -36.9 ps
+and ``u_result.skid[135]`` at -36.4 ps), two more on ``valid_sampled`` and
+``skid[135]``, and one on ``wd_in[50]``. It left four endpoints of
+``u_packetizer.answer_low`` at -1.6 to -1.9 ps, whose setup slack is 13.7
+to 38.6 ps.
+
+Global routing took 7.0 minutes in 6 rounds and ended without overflow, at
+2,325,849 um (run 21: 9 rounds, 2,330,100 um). No antenna violation was
+found after it.
+
+Run 24: the ECO round in the routing session, stopped
+------------------------------------------------------
+
+The ECO hook (``flow/scripts/eco_drt.tcl``) was tried first on the flow's
+small ``gcd`` example (asap7, about 440 cells), with the design's
+constraints replaced by the example's and a hold margin of 30 ps so that
+repair had work: after detailed routing converged, it extracted the
+layout, repaired, legalized one added hold cell, removed the wires of the
+two changed nets, routed them globally with ``global_route
+-end_incremental`` and called the detailed router again, which converged
+in 37 s to no violation. The router's second call routes every net again
+(its first iteration counted 44 violations there, against 63 in the
+first call), so on this design the ECO costs about one more detailed
+route. Two earlier tries on ``gcd`` failed: with guides written afresh by
+a plain ``global_route`` for the changed nets, and with no global route at
+all, the second detailed route stopped with "pin not visited" on nets
+that the repair had not touched.
+
+On this design, run 24's first detailed route (8 threads, beside run 23 at
+6) took 27 minutes for its first iteration (60,689 violations) and reached
+70% of its second (28,564 violations) after 56 minutes, with 22.4 GB at
+its peak. With both runs near 42 GB of the machine's 47 GB and its second
+detailed route still to come, run 24 was stopped there, so that run 23
+could finish its sign-off run within the working time. The ECO round has
+therefore not run on this design, and ``FLOW_ECO`` stays 0 by default.
+
+Run 23: routing and the final stage
+-----------------------------------
+
+Detailed routing at 6 threads (beside run 24 at 8 threads until that was
+stopped) converged in 2 hours 4 minutes, with 22.2 GB at its peak:
+
+.. code-block:: text
+
+   iteration   0       1       2      3    4    5   6 (guides tiles)
+   violations  60,689  13,791  12,047 996  137  16  0
+
+Fill cells, metal fill, the final report (12.6 minutes; its extraction and
+the flow's own drop analysis, fed over every top strap, read 7.75 mV at
+worst on VDD, which says little next to sign-off's feed points) and the GDS
+followed. The pictures of the final report are runs/img/run23_final_all.jpg,
+run23_final_congestion.jpg, run23_final_ir_drop.jpg and
+run23_final_worst_path.jpg. The sign-off run started at 23:42 UTC and had
+not ended when this record was written; run 21 stays the latest whole
+sign-off run.

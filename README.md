@@ -8,41 +8,60 @@ engine, and returns the old values of each batch to the DMA write engine as
 512-bit result lines. It is one flat level, `alderney_ave`, built on ASAP7
 with a seven-layer metal stack (M1 to M7) at 1.1 GHz, with 17 SRAM macros.
 
-![Routed layout of release 1.0 (run 18)](runs/img/run18_final_small.jpg)
+![Routed layout of run 23](runs/img/run23_final_all.jpg)
+
+## Status
+
+The block is not signed off. Release 1.0 (commit fd8e04b, run 18) stays
+the release. The latest whole sign-off run is run 21: `make signoff
+SIGNOFF_FLAGS=--record` on a clean clone of commit 20e9f1c, continued from
+run 20's placement (runs/run20_hold.rst, runs/signoff.csv). It ended in
+SIGNOFF OPEN: 24 checks passed, and the four that failed (ir, slack, clocks,
+electrical) are on the pending list. The layout routed clean (no routing,
+DRC or LVS finding). Its misses:
+
+| Miss | Limit | Run 21 (20e9f1c) | Cause | Since run 21 |
+| --- | --- | --- | --- | --- |
+| Setup at SS | no violation | -85.7 ps, 51 endpoints (TNS -1.09 ns) | Repair ends before routing; routed wires are slower than the estimate (-25.9 ps after the tree) | ECO round in the routing session (`FLOW_ECO=1`), not yet run on this design |
+| Hold, func (SS, TT, FF) | no violation | -10.7, -12.5, -34.8 ps (332 endpoints at FF, led by an SRAM address input) | No hold repair on routed wires | Hold cells for endpoints that repair leaves short; ECO round |
+| Hold, shift (SS, TT, FF) | no violation | -27.4, -24.8, -34.8 ps | Scan hops between leaves of the tree, no repair on routed wires | ECO round |
+| Slew | 320 ps | 382 pins at SS, worst 596 ps | No slew repair on routed wires | ECO round |
+| Port buffers | a buffer on every digital port | 40 `scan_out` ports driven by their AND gates | The chains are stitched after the flow buffers the ports | A BUFx2 after each `scan_out` gate, in run 23's build, not yet judged |
+| Clock pin slew | at most 60 ps | 112.7 ps at TT on 4 of 28,004 pins | One leaf of the tree | open |
+| Static drop, VDD | 3% | 3.84% (26.9 mV at return bank 2) | M5 and M6 VDD straps too thin over the logic and banks | Grid sized from the rails' maps, in run 23's build, not yet judged |
+
+Run 23 is the next build: `make signoff SIGNOFF_FLAGS=--record
+FLOW_THREADS=6 SIGNOFF_THREADS=6` on a clean clone of commit cafc818
+(runs/run23_eco.rst). Its tree ended at -23.2 ps of setup (placement
+parasitics); the hold cells before global routing left four endpoints at
+-1.6 to -1.9 ps. Global routing ended without overflow after 6 rounds, and
+detailed routing converged to no violation in 2 hours 4 minutes at 6
+threads.
+Its sign-off run had not ended at hand-in, so none of the fixes since
+run 21 has a sign-off figure yet; the layout pictures of its final stage
+are runs/img/run23_final_*.jpg.
+
+Since run 21, the build has the power grid planned from the drop maps
+(wider M5 and M6 VDD straps, a VDD strap for the bottom rows, one SRAM grid
+per macro), a buffer after each `scan_out` gate, a step after the tree
+that moves the core_clk port registers toward the registers' mean arrival
+(`flow/scripts/port_skew.tcl`), and hold cells for the endpoints that hold
+repair leaves short (`flow/scripts/hold_mend.tcl`). Run 24 is the same
+build with the ECO round in the detailed routing session (`FLOW_ECO=1`):
+it was stopped in its first detailed route, to leave the machine's
+cores and memory to run 23, so the ECO round has run to the end only on
+the flow's small `gcd` example, and `FLOW_ECO` stays 0 by default.
 
 ## Release 1.0
 
 Release 1.0 is commit fd8e04b, built by run 18 (runs/run17_release.rst).
-It is not signed off. Its whole sign-off run (`make signoff
-SIGNOFF_FLAGS=--record`, figures in runs/signoff.csv) ended in SIGNOFF
-FAIL, and `signoff run signoff/alderney_ave.toml --release` on the same
-layout failed too. The layout routes clean: no routing violation, short
-or open, no DRC marker of the judged rules, no short or open in the traced
-layout. What keeps the block from sign-off is timing on routed wires, the
-port registers' clock skew, slew and the drop on VDD:
-
-| Miss | Limit | Release 1.0 (run 18) | Cause |
-| --- | --- | --- | --- |
-| Setup at SS | no violation | -139 ps, 66 endpoints | No repair on routed wires. The ECO stage that is to do it stopped on this layout (run 19). |
-| Hold, func (SS, TT, FF) | no violation | -29, -48, -58 ps, 400 endpoints at FF | `s_rsp_` capture registers clocked after the mean arrival that the port budgets count from |
-| Hold, shift at SS | no violation | -66 ps from `scan_in[4]` | Chains started on their latest leaf. The reorder now starts each on its earliest flop (after the release). |
-| Slew at SS | 320 ps | 732 pins, worst 614 ps | No slew repair on routed wires |
-| Port register skew, core_clk | 45.45 ps | 76.0 ps, 164 of 2,213 registers | The tree balances all registers to one mean and does not place port registers |
-| Clock pin slew at TT | 60 ps | 106.8 ps on 2 pins | Two leaves of the tree |
-| Static drop, VDD | 3% | 3.85% at return bank 2 (VSS 2.90% passes) | The grid's M5 and the feed pitch around the return banks |
-
-Four more checks of that run failed only on pending rows under
-which nothing failed any more (routing, DRC, LVS and record), and
-crossings failed on two registers that synthesis shares between the FIFO
-pointers' binary and Gray MSBs. The configuration now lists them, and the
-crossings check passes on run 18's layout with it. The project's own
-four-state check fails on the release's `scan_out`, which is unknown after
-reset. Each `scan_out` is now gated by `scan_en`, after the release.
-`signoff/pending` lists each miss with its figure.
-
-Later commits hold work for the next build, none of it yet in a routed
-run: the `scan_out` gates, the chain heads, the crossings entry and the
-ECO stage (off by default, `FLOW_ECO=1`).
+Its whole sign-off run ended in SIGNOFF FAIL, and `signoff run
+signoff/alderney_ave.toml --release` on the same layout failed too. The
+layout routes clean (no routing violation, DRC marker of the judged rules,
+short or open). It misses setup (-139 ps at SS), hold (-58 ps at FF in
+func, -66 ps in shift), slew (732 pins), port register skew (76.0 ps),
+clock pin slew (106.8 ps on 2 pins) and the VDD drop (3.85%); the table
+below gives its figures beside the later builds'.
 
 ## RTL freeze
 
@@ -65,37 +84,39 @@ nearest the planned size (commit "Eight packet builders in place of 15
 
 ## Targets and results
 
-Every figure below comes from run 18, the build of release 1.0 at commit
-fd8e04b, from its whole sign-off run unless the run column names a
-project check. Run 18 continued run 17 from its clock tree
-(runs/run17_release.rst).
+Each figure comes from the whole sign-off run of the build named at the
+column's head, unless the source column names a project check or a stage.
+Release 1.0 is run 18 at commit fd8e04b (continued from run 17's tree,
+runs/run17_release.rst); run 21 is commit 20e9f1c (runs/run20_hold.rst).
+The project checks of run 21 are `make -k checks` on its build.
 
-| Target | Limit | Release 1.0 | Source |
-| --- | --- | --- | --- |
-| Host cycles per batch, sustained | at most 16.0 | 16.000 | sign-off bench, `+test=workload` |
-| Host cycles per batch, worst destination mix | at most 16.0 | 16.000 | sign-off bench, `+test=worstmix` |
-| Response to first result line | at most 9 core cycles | 9 | sign-off bench, `+test=latency` |
-| Mutants caught | 85% and 70% (control) | 29 of 30 and 17 of 20 | sign-off mutants |
-| RTL coverage | 90% lines and branches | 100% and 100% | sign-off coverage |
-| Gate-level simulation, equivalence | pass | pass (22 and 6 items) | sign-off gatesim, equiv |
-| Setup at SS, routed and extracted | no violation | -139 ps, 66 endpoints | sign-off slack |
-| Hold at SS, TT and FF, func | no violation | -29, -48 and -58 ps | sign-off slack |
-| Hold at SS, TT and FF, shift | no violation | -66, -60 and -59 ps | sign-off slack |
-| Slew | 320 ps | 732 pins over at SS, worst 614 ps | sign-off electrical |
-| Port register skew, core_clk | within 45.45 ps of the mean | 76.0 ps at SS, 164 of 2,213 registers over | sign-off clocks |
-| Clock pin slew | at most 60 ps | 106.8 ps at TT on 2 pins | sign-off clocks |
-| Static IR drop | 3% per rail | 3.85% VDD, 2.90% VSS | sign-off ir |
-| Routing | no violation, short or open | none | sign-off routing |
-| DRC (judged rules), LVS shorts and opens | none | none | sign-off drc, lvs |
-| Die area | at most 90,784 um2 | 90,783 um2 | sign-off goals |
-| Power, workload window | none given | 178.3 mW, 110.5 mW of it in the SRAMs (estimate) | sign-off power |
-| Instances | 123,772 planned | 123,755 after synthesis | sign-off size |
-| Utilization at floorplan | at most 48% | 42.78% | `make check-util` |
-| SLVT share | at most 28% | 6.33% | `make check-vt` |
-| Grid track shares | M7 25%, M4 to M6 10% | pass | `make check-grid` |
-| Four-state check after reset | no unknown control output, `scan_out` 0 | control outputs known, `scan_out` unknown | `make check-xprop` |
-| Scan chains | at most about 800 flops | 40 chains of 645 to 707 | `make check-scan` |
-| Hold buffers after the tree | a few thousand | 882, repair stopped with 473 endpoints left | run 17 tree stage |
+| Target | Limit | Release 1.0 (run 18) | Run 21 | Source |
+| --- | --- | --- | --- | --- |
+| Host cycles per batch, sustained | at most 16.0 | 16.000 | 16.000 | sign-off bench, `+test=workload` |
+| Host cycles per batch, worst destination mix | at most 16.0 | 16.000 | 16.000 | sign-off bench, `+test=worstmix` |
+| Response to first result line | at most 9 core cycles | 9 | 9 | sign-off bench, `+test=latency` |
+| Mutants caught | 85% and 70% (control) | 29 of 30 and 17 of 20 | 29 of 30 and 17 of 20 | sign-off mutants |
+| RTL coverage | 90% lines and branches | 100% and 100% | 100% and 100% | sign-off coverage |
+| Gate-level simulation, equivalence | pass | pass | pass | sign-off gatesim, equiv |
+| Setup at SS, routed and extracted | no violation | -139 ps, 66 endpoints | -85.7 ps, 51 endpoints | sign-off slack |
+| Hold at SS, TT and FF, func | no violation | -29, -48 and -58 ps | -10.7, -12.5 and -34.8 ps | sign-off slack |
+| Hold at SS, TT and FF, shift | no violation | -66, -60 and -59 ps | -27.4, -24.8 and -34.8 ps | sign-off slack |
+| Slew | 320 ps | 732 pins over at SS, worst 614 ps | 382 pins over at SS, worst 596 ps | sign-off electrical |
+| Port buffers | a buffer on every digital port | pass | 40 `scan_out` ports without | sign-off electrical |
+| Port register skew, core_clk | within 45.45 ps of the mean | 76.0 ps at SS, 164 of 2,213 registers over | 39.9 ps | sign-off clocks |
+| Clock pin slew | at most 60 ps | 106.8 ps at TT on 2 pins | 112.7 ps at TT on 4 pins | sign-off clocks |
+| Static IR drop | 3% per rail | 3.85% VDD, 2.90% VSS | 3.84% VDD, VSS within | sign-off ir |
+| Routing | no violation, short or open | none | none | sign-off routing |
+| DRC (judged rules), LVS shorts and opens | none | none | none | sign-off drc, lvs |
+| Die area | at most 90,784 um2 | 90,783 um2 | 90,783 um2 | sign-off goals |
+| Power, workload window | none given | 178.3 mW, 110.5 mW in the SRAMs (estimate) | 175.9 mW, 110.5 mW in the SRAMs (estimate) | sign-off power |
+| Instances | 123,772 planned | 123,755 after synthesis | 123,755 after synthesis | sign-off size |
+| Utilization at floorplan | at most 48% | 42.78% | 42.78% | `make check-util` |
+| SLVT share | at most 28% | 6.33% | 6.70% | `make check-vt` |
+| Grid track shares | M7 25%, M4 to M6 10% | pass | pass | `make check-grid` |
+| Four-state check after reset | no unknown control output, `scan_out` 0 | `scan_out` unknown | pass | `make check-xprop` |
+| Scan chains | at most about 800 flops | 40 chains of 645 to 707 | 40 chains, 771 shifts, no wrong bit | `make check-scan` |
+| Hold cells after the tree | a few thousand | 14,825 buffers (run 17's tree) | 6,316 (6,275 HB4xp67) | tree stage, counted in the database |
 
 Run numbers refer to the table in [runs/README.rst](runs/README.rst).
 
@@ -121,20 +142,23 @@ as signed off.
 | `make checks` | The project's own checks on the built database |
 | `make ci` | What continuous integration runs |
 
-Between detailed routing and the final stage, `make flow-gds FLOW_ECO=1`
-runs one ECO round on the routed layout. It is off by default, since it
-has not yet routed a repaired layout: on run 18's layout it stopped in
-setup repair with `GRT-0228` from the incremental global route. `flow/scripts/eco.tcl` extracts the layout
-at both corners, repairs slew, capacitance, setup and hold, legalizes only
-the added and resized cells, and removes the wires of every net whose pins
-changed or moved and of the nets that detailed routing left violations on.
-`flow/scripts/eco_route.tcl` routes those nets again in a session of its
-own, places the fill cells and extracts the layout again. Both logs
-(`5_4_eco_repair.log` and `5_5_eco_route.log`) give the worst slacks and the
-violation counts before and after. Note that the detailed router still works
-over the whole layout when only a few thousand nets change: on run 15's
-layout its first iteration passed 13.5 GB within three minutes at two
-threads.
+`FLOW_ECO=1` adds one ECO round inside the detailed routing session
+(`flow/scripts/eco_drt.tcl`, sourced by the flow after detailed routing has
+converged). It keeps the layout as first routed
+(`5_2_route_before_eco.odb`), extracts it, reads the flow constraints with
+the tree's clocks, and repairs slew, capacitance, setup and hold, with
+Steiner estimates on the nets it changes and the extracted parasitics on
+every other net. Hold cells then go in front of any data pin still short
+(`flow/scripts/hold_mend.tcl`, also run before global routing). Only the
+added and resized cells are legalized; the wires of every net whose pins
+changed or moved are removed, the incremental global router routes those
+nets, and the detailed router runs again in the same session. The log
+(`5_2_route.log`, lines starting with `eco:`) gives the worst slacks, slew
+misses and routing violations before and after. It is off by default: it has run to the end only on the flow's small
+`gcd` example, where the second detailed route converged to no violation.
+The detailed router's second call routes every net again, so on this
+design the round costs about one more detailed route (run 24 was stopped
+before it, runs/run23_eco.rst).
 
 The test command is `make ci`. It runs the function checks of `signoff`
 (lock, design, bench, mutants, coverage), the reference model and the
