@@ -203,6 +203,15 @@ proc drive_scan_out {block name source enable master index} {
     set buffer [odb::dbInst_create $block $::scan_out_buffer_master "scan_out_buffer_$index"]
     [$buffer findITerm A] connect $gate_net
     [$buffer findITerm Y] connect $net
+    # Tie the supply pins now: the flow's later global_connect passes over a don't-touch cell,
+    # and run 23's sign-off grid check found the 40 buffers' 80 supply pins on no net.
+    foreach supply {VDD VSS} {
+        set supply_net [$block findNet $supply]
+        if {$supply_net eq "NULL"} {
+            error "scan_stitch: no supply net $supply"
+        }
+        [$buffer findITerm $supply] connect $supply_net
+    }
     # Timing repair would otherwise take the buffer out again as redundant
     $buffer setDoNotTouch 1
     set core [$block getCoreArea]
