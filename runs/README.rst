@@ -241,7 +241,7 @@ estimates. A dash means the stage did not produce the figure.
      - :doc:`run20_hold`
    * - 23
      - 2026-12-24
-     - Routed and finished; sign-off run not ended at hand-in
+     - Routed and finished; sign-off run not ended at hand-in (grid failed: scan_out buffers unpowered)
      - -23.2 (placement parasitics, after the tree)
      - -0.31 (same)
      - -1.9 (same, after the hold cells before global routing)

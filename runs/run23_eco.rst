@@ -128,6 +128,36 @@ the flow's own drop analysis, fed over every top strap, read 7.75 mV at
 worst on VDD, which says little next to sign-off's feed points) and the GDS
 followed. The pictures of the final report are runs/img/run23_final_all.jpg,
 run23_final_congestion.jpg, run23_final_ir_drop.jpg and
-run23_final_worst_path.jpg. The sign-off run started at 23:42 UTC and had
-not ended when this record was written; run 21 stays the latest whole
-sign-off run.
+run23_final_worst_path.jpg.
+
+Sign-off (run 23, partial)
+--------------------------
+
+The sign-off run started at 23:42 UTC and had not ended when this record
+was written (00:15 UTC), so run 21 stays the latest whole sign-off run.
+Checks finished by then:
+
+.. code-block:: text
+
+   PASS  lock, design, bench (15 items), coverage, size, structure,
+         equiv (6), placement (4), crossings (5), lvs (7),
+         gatesim (22), mutants (2)
+   FAIL  grid  6 of 7 items passed
+         fail pins: 80 supply pins are on no net of their kind (global_connect
+         ties cells that were added late): scan_out_buffer_8/VDD,
+         scan_out_buffer_8/VSS, scan_out_buffer_1/VDD, ... and 75 more
+
+Read on the final database, ``scan_out_buffer_1`` is marked don't-touch
+and its VDD and VSS pins have no net, while the AND gate beside it is tied
+to VDD and VSS: the flow's later ``global_connect`` passes over
+don't-touch cells. A buffer made in the same way, with its supply pins
+connected before the mark, kept them. Commit ff7d41c ties the supply pins
+when the buffers are made. This has not been judged by a sign-off run.
+
+``make -k checks`` on a copy of run 23's build (8.5 minutes) passed every
+check: check-xprop on the synthesized and final netlists (700 core and 637
+host cycles, no unknown control value), SLVT 6.63% of the standard cells
+without taps, fill and decap (9,396 of 141,620), grid track shares (M5
+9.31%), layers, utilization 42.78%, and scan (40 chains, 771 shift cycles,
+2,560 bits, none wrong). The final netlist holds 7,320 HB4xp67 hold cells
+and 101 BUFx2 hold buffers (run 21: 6,275 and 41).

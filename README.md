@@ -26,7 +26,7 @@ DRC or LVS finding). Its misses:
 | Hold, func (SS, TT, FF) | no violation | -10.7, -12.5, -34.8 ps (332 endpoints at FF, led by an SRAM address input) | No hold repair on routed wires | Hold cells for endpoints that repair leaves short; ECO round |
 | Hold, shift (SS, TT, FF) | no violation | -27.4, -24.8, -34.8 ps | Scan hops between leaves of the tree, no repair on routed wires | ECO round |
 | Slew | 320 ps | 382 pins at SS, worst 596 ps | No slew repair on routed wires | ECO round |
-| Port buffers | a buffer on every digital port | 40 `scan_out` ports driven by their AND gates | The chains are stitched after the flow buffers the ports | A BUFx2 after each `scan_out` gate, in run 23's build, not yet judged |
+| Port buffers | a buffer on every digital port | 40 `scan_out` ports driven by their AND gates | The chains are stitched after the flow buffers the ports | A BUFx2 after each `scan_out` gate (run 23's were left unpowered; tied since ff7d41c), not yet judged |
 | Clock pin slew | at most 60 ps | 112.7 ps at TT on 4 of 28,004 pins | One leaf of the tree | open |
 | Static drop, VDD | 3% | 3.84% (26.9 mV at return bank 2) | M5 and M6 VDD straps too thin over the logic and banks | Grid sized from the rails' maps, in run 23's build, not yet judged |
 
@@ -37,9 +37,19 @@ parasitics); the hold cells before global routing left four endpoints at
 -1.6 to -1.9 ps. Global routing ended without overflow after 6 rounds, and
 detailed routing converged to no violation in 2 hours 4 minutes at 6
 threads.
-Its sign-off run had not ended at hand-in, so none of the fixes since
-run 21 has a sign-off figure yet; the layout pictures of its final stage
-are runs/img/run23_final_*.jpg.
+`make -k checks` on its build passed every check (check-xprop on the
+synthesized and final netlists, SLVT 6.63%, grid track shares, layers,
+utilization 42.78%, scan: 40 chains, 771 shift cycles, no wrong bit). Its
+sign-off run had not ended at hand-in. Of the checks it had finished,
+lock, design, bench, coverage, size, structure, equiv, placement,
+crossings, lvs, gatesim and mutants passed, and grid failed: the 80 supply
+pins of the 40 new `scan_out` buffers were on no net, since the buffers
+are marked don't-touch and the flow's later `global_connect` passes over
+such cells. Commit ff7d41c ties their supply pins when they are made; no
+sign-off run has judged that yet, so run 23 ends in SIGNOFF FAIL whatever
+its other checks give. Timing, slew, clocks, drop and power of run 23
+have no sign-off figure yet. The layout pictures of its final stage are
+runs/img/run23_final_*.jpg.
 
 Since run 21, the build has the power grid planned from the drop maps
 (wider M5 and M6 VDD straps, a VDD strap for the bottom rows, one SRAM grid
