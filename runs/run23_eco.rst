@@ -152,7 +152,9 @@ and its VDD and VSS pins have no net, while the AND gate beside it is tied
 to VDD and VSS: the flow's later ``global_connect`` passes over
 don't-touch cells. A buffer made in the same way, with its supply pins
 connected before the mark, kept them. Commit ff7d41c ties the supply pins
-when the buffers are made. This has not been judged by a sign-off run.
+when the buffers are made. Read in OpenROAD on the quick placement of a
+CI run of ff7d41c, all 40 buffers have their VDD and VSS pins on the VDD
+and VSS nets. This has not been judged by a sign-off run.
 
 ``make -k checks`` on a copy of run 23's build (8.5 minutes) passed every
 check: check-xprop on the synthesized and final netlists (700 core and 637
