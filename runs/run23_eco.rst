@@ -147,6 +147,33 @@ Checks finished by then:
          ties cells that were added late): scan_out_buffer_8/VDD,
          scan_out_buffer_8/VSS, scan_out_buffer_1/VDD, ... and 75 more
 
+By 00:17 UTC these had also ended (figures of sign-off's extraction, one
+corner at a time):
+
+.. code-block:: text
+
+   PASS  parasitics, corners (11), macros (11), power (4)
+   OPEN  slack  30 of 36 items passed
+         setup/func/SS  -29.4 ps, u_scatter.entry_head[142] to
+                        u_return_banks.g_bank[1].wdata[62]; 58 endpoints, 0.415 ns
+         hold/func/TT   -3.5 ps, return bank 4 wdata[5] to its wd_in[5]; 3 endpoints
+         hold/func/FF   -16.4 ps, same path; 136 endpoints, 0.469 ns
+         hold/shift     -34.5, -33.1, -36.2 ps at SS, TT, FF,
+                        u_sorter.desc[32] to u_packetizer.g_queue[2].desc_q[30]/SI
+   OPEN  electrical  6 of 13 items passed
+         slew  483 pins at SS (worst 404 ps at place25416/A), 110 at TT and 128
+               at FF (worst 390 and 404 ps at clock gates' SE pins,
+               u_packetizer.g_word[24].u_word_gate.u_icg_copy20/SE)
+         port_buffers  scan_in[8] meets logic with no buffer
+   OPEN  ir  error run: the current of scan_out_buffer_8 and 39 more cannot be
+             counted, since their supply pins are on no supply net
+
+Against run 21, setup improved from -85.7 to -29.4 ps and hold in func from
+-34.8 to -16.4 ps at FF; hold in shift stays near -35 ps; slew misses rose
+from 382 to 483 pins at SS while the worst fell from 596 to 404 ps. The
+slow SE pins at TT and FF are on the ``scan_en`` tree to the clock gates.
+Why ``scan_in[8]`` has lost its input buffer has not been read yet.
+
 Read on the final database, ``scan_out_buffer_1`` is marked don't-touch
 and its VDD and VSS pins have no net, while the AND gate beside it is tied
 to VDD and VSS: the flow's later ``global_connect`` passes over

@@ -20,15 +20,16 @@ SIGNOFF OPEN: 24 checks passed, and the four that failed (ir, slack, clocks,
 electrical) are on the pending list. The layout routed clean (no routing,
 DRC or LVS finding). Its misses:
 
-| Miss | Limit | Run 21 (20e9f1c) | Cause | Since run 21 |
+| Miss | Limit | Run 21 (20e9f1c) | Run 23 (cafc818, partial) | Cause |
 | --- | --- | --- | --- | --- |
-| Setup at SS | no violation | -85.7 ps, 51 endpoints (TNS -1.09 ns) | Repair ends before routing; routed wires are slower than the estimate (-25.9 ps after the tree) | ECO round in the routing session (`FLOW_ECO=1`), not yet run on this design |
-| Hold, func (SS, TT, FF) | no violation | -10.7, -12.5, -34.8 ps (332 endpoints at FF, led by an SRAM address input) | No hold repair on routed wires | Hold cells for endpoints that repair leaves short; ECO round |
-| Hold, shift (SS, TT, FF) | no violation | -27.4, -24.8, -34.8 ps | Scan hops between leaves of the tree, no repair on routed wires | ECO round |
-| Slew | 320 ps | 382 pins at SS, worst 596 ps | No slew repair on routed wires | ECO round |
-| Port buffers | a buffer on every digital port | 40 `scan_out` ports driven by their AND gates | The chains are stitched after the flow buffers the ports | A BUFx2 after each `scan_out` gate (run 23's were left unpowered; tied since ff7d41c), not yet judged |
-| Clock pin slew | at most 60 ps | 112.7 ps at TT on 4 of 28,004 pins | One leaf of the tree | open |
-| Static drop, VDD | 3% | 3.84% (26.9 mV at return bank 2) | M5 and M6 VDD straps too thin over the logic and banks | Grid sized from the rails' maps, in run 23's build, not yet judged |
+| Setup at SS | no violation | -85.7 ps, 51 endpoints (TNS -1.09 ns) | -29.4 ps, 58 endpoints (0.41 ns) | Repair ends before routing; routed wires are slower than the estimate. The ECO round on routed wires (`FLOW_ECO=1`) has not yet run on this design |
+| Hold, func (SS, TT, FF) | no violation | -10.7, -12.5, -34.8 ps (332 endpoints at FF) | pass, -3.5, -16.4 ps (136 endpoints at FF, SRAM data inputs) | No hold repair on routed wires |
+| Hold, shift (SS, TT, FF) | no violation | -27.4, -24.8, -34.8 ps | -34.5, -33.1, -36.2 ps | Scan hops between leaves of the tree, no repair on routed wires |
+| Slew | 320 ps | 382 pins at SS, worst 596 ps | 483 pins at SS, worst 404 ps; 128 at FF on `scan_en` to clock gates | No slew repair on routed wires |
+| Port buffers | a buffer on every digital port | 40 `scan_out` ports | `scan_in[8]` | Run 21: chains stitched after the flow buffers the ports (now a BUFx2 after each gate); run 23: not yet read |
+| Supply pins on their nets (grid) | all | pass | 80 pins of the 40 `scan_out` buffers | Don't-touch buffers skipped by `global_connect`; tied at creation since ff7d41c, not yet judged |
+| Clock pin slew | at most 60 ps | 112.7 ps at TT on 4 of 28,004 pins | not yet reported | One leaf of the tree |
+| Static drop, VDD | 3% | 3.84% (26.9 mV at return bank 2) | not counted (unpowered buffers) | Run 21: thin M5 and M6 VDD straps; run 23 has the grid sized from the rails' maps |
 
 Run 23 is the next build: `make signoff SIGNOFF_FLAGS=--record
 FLOW_THREADS=6 SIGNOFF_THREADS=6` on a clean clone of commit cafc818
@@ -42,13 +43,20 @@ synthesized and final netlists, SLVT 6.63%, grid track shares, layers,
 utilization 42.78%, scan: 40 chains, 771 shift cycles, no wrong bit). Its
 sign-off run had not ended at hand-in. Of the checks it had finished,
 lock, design, bench, coverage, size, structure, equiv, placement,
-crossings, lvs, gatesim and mutants passed, and grid failed: the 80 supply
+crossings, lvs, gatesim, mutants, parasitics, corners, macros and power
+passed. Against run 21, setup at SS went from -85.7 to -29.4 ps (58
+endpoints, 0.41 ns in all), hold in func from -34.8 to -16.4 ps at FF (136
+endpoints; SS passes, TT -3.5 ps), and hold in shift is -34.5, -33.1 and
+-36.2 ps at SS, TT and FF; slew misses rose to 483 pins at SS (worst 404
+ps, against 596) and 110 and 128 at TT and FF, where the worst are clock
+gates' SE pins on `scan_en`; port_buffers now fails on one port only,
+`scan_in[8]`, whose cause has not been read yet. The drop could not be
+counted, and grid failed, for one cause: the 80 supply
 pins of the 40 new `scan_out` buffers were on no net, since the buffers
 are marked don't-touch and the flow's later `global_connect` passes over
 such cells. Commit ff7d41c ties their supply pins when they are made; no
 sign-off run has judged that yet, so run 23 ends in SIGNOFF FAIL whatever
-its other checks give. Timing, slew, clocks, drop and power of run 23
-have no sign-off figure yet. The layout pictures of its final stage are
+its remaining checks give. The layout pictures of its final stage are
 runs/img/run23_final_*.jpg.
 
 Since run 21, the build has the power grid planned from the drop maps
