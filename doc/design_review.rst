@@ -227,7 +227,8 @@ Runs are named by their ``+test=`` argument in the testbench.
        session did not converge. The ECO round now runs inside the
        detailed routing session and converged on the flow's small example;
        on this design it was stopped before it ran (run 24), so setup (-85.7
-       ps at SS in run 21) and slew (382 pins) stay open.
+       ps at SS in run 21, -29.4 ps in run 23) and slew (382 and 483 pins)
+       stay open.
      - Tree stage of run 15; sign-off of runs 18 and 21; ECO of runs 19,
        22 and 24 (open)
    * - C7
