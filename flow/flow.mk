@@ -10,8 +10,10 @@ FLOW_REPAIR ?= 1
 FLOW_QUICK_PLACE ?= 0
 # ECO round inside the detailed routing session (flow/scripts/eco_drt.tcl): repair on the
 # extracted layout, then detailed routing again of the changed nets; 0 leaves the layout as
-# first routed.
-FLOW_ECO ?= 0
+# first routed. On by default since run 23's routed layout read 36 ps worse in hold (a scan hop
+# into a gated leaf, same figure in the flow's constraints on its final parasitics) and 483 slew
+# misses that repair before routing had not seen.
+FLOW_ECO ?= 1
 
 FLOW_WORK := $(CURDIR)/build/alderney_ave
 FLOW_TECH := $(CURDIR)/build/tech/asap7_m7

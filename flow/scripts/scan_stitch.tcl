@@ -225,6 +225,46 @@ proc drive_scan_out {block name source enable master index} {
     }
 }
 
+# Drive each chain's first flop from its scan_in port through a buffer of its own. The scan
+# inputs are unconnected in the synthesized netlist, so the flow's port buffering passes over
+# them; in run 23 most gained a hold or wire buffer by chance, and sign-off's port_buffers
+# failed on scan_in[8], which reached its first flop's SI pin directly.
+proc drive_scan_in {block index} {
+    set name "scan_in\[$index\]"
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in_port_${index}"]
+        $bterm connect $net
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            return [[[$iterm getInst] findITerm Y] getNet]
+        }
+    }
+    set buffer [odb::dbInst_create $block $::scan_out_buffer_master "scan_in_buffer_$index"]
+    set output [odb::dbNet_create $block "scan_in_buffer_${index}_y"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach supply {VDD VSS} {
+        set supply_net [$block findNet $supply]
+        if {$supply_net eq "NULL"} {
+            error "scan_stitch: no supply net $supply"
+        }
+        [$buffer findITerm $supply] connect $supply_net
+    }
+    # Timing repair would otherwise take the buffer out again as redundant
+    $buffer setDoNotTouch 1
+    set core [$block getCoreArea]
+    set pin [$bterm getBBox]
+    set master [$buffer getMaster]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$pin xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$pin yMin]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $output
+}
+
 # Stitch
 set chain_index 0
 set chain_file [open $::env(WORK_HOME)/scan_chains.txt w]
@@ -232,7 +272,7 @@ puts $chain_file "# scan chains written by flow/scripts/scan_stitch.tcl: scan_in
 foreach domain {host_clk core_clk} chains [list $host_chains $core_chains] {
     foreach chain [order_chains [dict get $domains $domain] $chains $row_pitch] {
         set chain [fix_tail $chain]
-        set source [scan_source $block "scan_in\[$chain_index\]"]
+        set source [drive_scan_in $block $chain_index]
         foreach flop $chain {
             set si [$flop findITerm SI]
             set old [$si getNet]

@@ -12,6 +12,14 @@ export SETUP_SLACK_MARGIN = 0
 # 20 ps of run 13 put a buffer on nearly every hop: 13,983 of its 23,495 hold buffers drove an SI pin.
 export HOLD_SLACK_MARGIN = 5
 
+# Repair slew and capacitance with a fifth in hand. Repair before routing reads wires estimated
+# from placement; run 23 ended repair_design with no slew miss before global routing and then
+# had 483 pins over the 320 ps limit at SS on the routed wires, the worst at 404 ps (26% over),
+# among them clock gates' SE pins on leaf nets of the scan_en tree. The margin applies to every
+# repair_design of the flow: placement, the tree, ahead of global routing and the ECO round.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # Keep a site free beside every cell, so that the router can reach the pins of crowded cells
 # (M2 end-of-line keep-out was the largest class of run 13's routing markers)
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
