@@ -44,7 +44,7 @@ FLOORPLAN_INPUTS := flow/stages/floorplan.mk flow/sdc/flow.sdc flow/sdc/alderney
 PLACE_INPUTS := flow/stages/place.mk \
 	$(addprefix flow/scripts/,soften_channels.tcl post_global_place.tcl scan_stitch.tcl fanout_trees.tcl)
 CTS_INPUTS := flow/stages/cts.mk $(addprefix flow/scripts/,pre_cts.tcl clock_trunk.tcl scan_paths.tcl scan_reorder.tcl post_cts.tcl \
-	port_skew.tcl)
+	port_skew.tcl leaf_outliers.tcl)
 ROUTE_INPUTS := flow/stages/route.mk $(addprefix flow/scripts/,pre_grt.tcl hold_mend.tcl)
 DRT_INPUTS := flow/stages/drt.mk $(if $(filter 1,$(FLOW_ECO)),$(addprefix flow/scripts/,eco_drt.tcl eco_figures.tcl hold_mend.tcl))
 FINAL_INPUTS := flow/stages/final.mk flow/scripts/unique_net_names.tcl

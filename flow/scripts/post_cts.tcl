@@ -165,6 +165,9 @@ foreach clock {core_clk host_clk} {
     $input connect $driver_net
 }
 
+# Hang sinks that the tree builder left far from their leaf buffer on a nearer leaf
+source [file join $::env(FLOW_DIR) scripts leaf_outliers.tcl]
+
 # Clock each SRAM from a buffer of its own at its clock pin, fed one level above the register
 # leaf nearest to the pin. The clock pin takes 25 fF: hung on the tree directly, the SRAMs slowed
 # the leaves around them (run 13: 210 ps of slew on 218 register clock pins).
