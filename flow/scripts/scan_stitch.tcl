@@ -161,9 +161,40 @@ set scan_enable_net [scan_source $block scan_en]
 # Sign-off wants a buffer on every digital port. Run 21 left the 40 scan_out ports driven by
 # their AND gates alone (electrical: port_buffers), since the flow buffers the ports before
 # the chains are stitched.
-set ::scan_out_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-if {$::scan_out_buffer_master eq "NULL"} {
+set ::scan_port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+if {$::scan_port_buffer_master eq "NULL"} {
     error "scan_stitch: no cell BUFx2_ASAP7_75t_L"
+}
+
+# Place a cell at a port's pin, inside the core
+proc place_at_port {block cell bterm} {
+    set core [$block getCoreArea]
+    set pin [$bterm getBBox]
+    set master [$cell getMaster]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$pin xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$pin yMin]))}]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+}
+
+# A port's buffer between two nets, placed at the port's pin
+proc port_buffer {block bterm name input output} {
+    set buffer [odb::dbInst_create $block $::scan_port_buffer_master $name]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    # Tie the supply pins now: the flow's later global_connect passes over a don't-touch cell,
+    # and run 23's sign-off grid check found the 40 scan_out buffers' 80 supply pins on no net.
+    foreach supply {VDD VSS} {
+        set supply_net [$block findNet $supply]
+        if {$supply_net eq "NULL"} {
+            error "scan_stitch: no supply net $supply"
+        }
+        [$buffer findITerm $supply] connect $supply_net
+    }
+    # Timing repair would otherwise take the buffer out again as redundant
+    $buffer setDoNotTouch 1
+    place_at_port $block $buffer $bterm
+    return $buffer
 }
 
 proc drive_scan_out {block name source enable master index} {
@@ -200,29 +231,8 @@ proc drive_scan_out {block name source enable master index} {
     [$gate findITerm A] connect $source
     [$gate findITerm B] connect $enable
     [$gate findITerm Y] connect $gate_net
-    set buffer [odb::dbInst_create $block $::scan_out_buffer_master "scan_out_buffer_$index"]
-    [$buffer findITerm A] connect $gate_net
-    [$buffer findITerm Y] connect $net
-    # Tie the supply pins now: the flow's later global_connect passes over a don't-touch cell,
-    # and run 23's sign-off grid check found the 40 buffers' 80 supply pins on no net.
-    foreach supply {VDD VSS} {
-        set supply_net [$block findNet $supply]
-        if {$supply_net eq "NULL"} {
-            error "scan_stitch: no supply net $supply"
-        }
-        [$buffer findITerm $supply] connect $supply_net
-    }
-    # Timing repair would otherwise take the buffer out again as redundant
-    $buffer setDoNotTouch 1
-    set core [$block getCoreArea]
-    set pin [$bterm getBBox]
-    foreach cell [list $gate $buffer] {
-        set cell_master [$cell getMaster]
-        set x [expr {max([$core xMin], min([$core xMax] - [$cell_master getWidth], [$pin xMin]))}]
-        set y [expr {max([$core yMin], min([$core yMax] - [$cell_master getHeight], [$pin yMin]))}]
-        $cell setLocation $x $y
-        $cell setPlacementStatus PLACED
-    }
+    port_buffer $block $bterm "scan_out_buffer_$index" $gate_net $net
+    place_at_port $block $gate $bterm
 }
 
 # Drive each chain's first flop from its scan_in port through a buffer of its own. The scan
@@ -242,26 +252,8 @@ proc drive_scan_in {block index} {
             return [[[$iterm getInst] findITerm Y] getNet]
         }
     }
-    set buffer [odb::dbInst_create $block $::scan_out_buffer_master "scan_in_buffer_$index"]
     set output [odb::dbNet_create $block "scan_in_buffer_${index}_y"]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    foreach supply {VDD VSS} {
-        set supply_net [$block findNet $supply]
-        if {$supply_net eq "NULL"} {
-            error "scan_stitch: no supply net $supply"
-        }
-        [$buffer findITerm $supply] connect $supply_net
-    }
-    # Timing repair would otherwise take the buffer out again as redundant
-    $buffer setDoNotTouch 1
-    set core [$block getCoreArea]
-    set pin [$bterm getBBox]
-    set master [$buffer getMaster]
-    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$pin xMin]))}]
-    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$pin yMin]))}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    port_buffer $block $bterm "scan_in_buffer_$index" $net $output
     return $output
 }
 
