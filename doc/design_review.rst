@@ -241,10 +241,13 @@ Runs are named by their ``+test=`` argument in the testbench.
        VDD. Run 23 has the grid sized from the rails' maps (M5 straps 0.216
        um, M6 VDD straps 0.544 um, a VDD strap for the bottom rows, one SRAM
        grid per macro).
-       Its drop is not yet judged: run 23 had not reached sign-off at
-       hand-in.
+       Run 23's sign-off could not count its drop (the unpowered scan_out
+       buffers that failed its grid check); on a copy of its final database with
+       those 80 supply pins tied by hand, sign-off's ir check reads 2.73% on
+       VDD and 2.58% on VSS (runs/run23_eco.rst). That is a reading of a
+       patched copy, not a sign-off run.
      - Sign-off IR check of runs 18 and 21 (VSS closed,
-       VDD open)
+       VDD open); ir check on run 23's patched database
    * - C8
      - ``check-util`` had no bound, so it could not fail.
      - Low

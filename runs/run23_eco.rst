@@ -190,3 +190,51 @@ without taps, fill and decap (9,396 of 141,620), grid track shares (M5
 9.31%), layers, utilization 42.78%, and scan (40 chains, 771 shift cycles,
 2,560 bits, none wrong). The final netlist holds 7,320 HB4xp67 hold cells
 and 101 BUFx2 hold buffers (run 21: 6,275 and 41).
+
+Run 23 read again on its final database (next session)
+-------------------------------------------------------
+
+Read in OpenROAD on run 23's ``6_final.odb`` before run 25 was started:
+
+* ``scan_in[8]``: the scan inputs are unconnected in the synthesized
+  netlist, so the flow's port buffering passes over them. In the final
+  netlist 39 of them drive a hold or wire buffer that repair happened to
+  put there (``scan_in[0]`` an HB4xp67, ``scan_in[20]`` a BUFx16f), and
+  ``scan_in[8]`` drives its chain's first SI pin directly. Since ec608f2
+  the stitch puts a BUFx2 of its own after each ``scan_in`` port.
+* Hold in shift, read with the flow's own constraints (``6_final.sdc``),
+  the final SPEF and the FF libraries: -36.18 ps on ``u_sorter.desc[32]``
+  to ``u_packetizer.g_queue[2].desc_q[30]/SI``, the figure sign-off gives
+  (TNS -0.64 ns). The flow saw the hop met on placement parasitics before
+  routing; the capture clock comes through a clock gate copy on a slow
+  leaf (below). So the miss arises from the routed wires, and only repair
+  on routed wires can see it: the ECO round is on by default since fb697da.
+* Clock pin slew at TT (sign-off's limit 60 ps): 6 pins over 60 ps and 8
+  over 50 ps. The worst three, 108 ps, are the clock pins of three gate
+  copies on ``clknet_leaf_252_core_clk_root``, whose BUFx8 at x = 163 um
+  also drove a fourth copy at x = 91 um (30.5 fF of wire). Since 91f6501 a
+  step after the tree (``flow/scripts/leaf_outliers.tcl``) hangs each sink
+  more than 50 um from its leaf buffer on the nearest leaf of the same
+  tree; on run 23's tree it moves 7 sinks, among them that fourth copy.
+* ``scan_en`` slew at the clock gates' SE pins: the net that feeds
+  ``u_packetizer.g_word[24].u_word_gate.u_icg_copy20/SE`` is driven by a
+  BUFx8 (``wire29196``) and has 98 loads, clock gate copies over x = 136
+  to 176 um, nine levels below the port. The gate copies join the tree's
+  leaf nets after the fanout trees are built, and repair before routing
+  judged them on estimated wires. Since fb697da every repair_design of the
+  flow runs with a slew and capacitance margin of 20%.
+
+Static drop of run 23's grid, measured with the scan_out buffers' 80 supply
+pins tied by hand on a copy of the final database (``signoff run
+signoff/alderney_ave.toml --only ir,grid -j 2`` in a clean clone of
+cafc818 with the patched database; grid passed, 7 of 7 items; the ir check
+took 28.5 minutes):
+
+.. code-block:: text
+
+   drop/VDD  2.7347 % (at most 3), 19.1 mV at u_return_banks.g_bank[2].u_ram.u_macro
+   drop/VSS  2.5777 % (at most 3), 18 mV at u_return_banks.g_bank[5].u_ram.u_macro
+
+The ir check failed only its pending item, since the pending list of
+cafc818 still held the ir row. This is a reading of a patched copy, not a
+sign-off of run 23.

@@ -160,9 +160,9 @@ as signed off.
 | `make checks` | The project's own checks on the built database |
 | `make ci` | What continuous integration runs |
 
-`FLOW_ECO=1` adds one ECO round inside the detailed routing session
+The detailed routing stage ends with one ECO round inside its session
 (`flow/scripts/eco_drt.tcl`, sourced by the flow after detailed routing has
-converged). It keeps the layout as first routed
+converged; `FLOW_ECO=0` leaves it out). It keeps the layout as first routed
 (`5_2_route_before_eco.odb`), extracts it, reads the flow constraints with
 the tree's clocks, and repairs slew, capacitance, setup and hold, with
 Steiner estimates on the nets it changes and the extracted parasitics on
@@ -172,11 +172,11 @@ added and resized cells are legalized; the wires of every net whose pins
 changed or moved are removed, the incremental global router routes those
 nets, and the detailed router runs again in the same session. The log
 (`5_2_route.log`, lines starting with `eco:`) gives the worst slacks, slew
-misses and routing violations before and after. It is off by default: it has run to the end only on the flow's small
-`gcd` example, where the second detailed route converged to no violation.
-The detailed router's second call routes every net again, so on this
-design the round costs about one more detailed route (run 24 was stopped
-before it, runs/run23_eco.rst).
+misses and routing violations before and after. The detailed router's
+second call routes every net again, so the round costs about one more
+detailed route. It is on by default since run 23's routed layout missed
+hold by 36 ps on a scan hop that the flow's own constraints also show on
+the final parasitics (runs/run23_eco.rst).
 
 The test command is `make ci`. It runs the function checks of `signoff`
 (lock, design, bench, mutants, coverage), the reference model and the
