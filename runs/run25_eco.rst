@@ -1,0 +1,106 @@
+Run 25: the ECO round on routed wires, scan_in buffers, slew margin, clock leaf outliers
+=========================================================================================
+
+Run 25 is ``make signoff SIGNOFF_FLAGS=--record FLOW_THREADS=12
+SIGNOFF_THREADS=12`` in a clean clone under /var/cache, with an empty build
+folder. It was started at fb697da and continued in the same clone after
+each later commit, with ``git pull`` and the same command; the stage keys
+kept every stage whose inputs had not changed:
+
+* synthesis ran at fb697da (3.0 minutes for Yosys; its inputs are the same
+  at every later commit);
+* the floorplan ran at 91f6501 (2.4 minutes), after the clock leaf step
+  was added;
+* placement, the tree and global routing ran at ec608f2 (the stitch's port
+  buffers in one procedure);
+* detailed routing with the ECO round, fill, the final stage and sign-off
+  ran at de00387 (the ECO round clears the don't-touch mark of the scan_in
+  port buffers before hold repair).
+
+So every stage ran on the inputs that de00387 holds, and the later commits
+change records only. What the build has since run 23:
+
+* a BUFx2 after each ``scan_in`` port at the stitch, don't-touch like the
+  ``scan_out`` buffers (run 23: port_buffers failed on ``scan_in[8]``);
+* a slew and capacitance margin of 20% on every repair_design of the flow
+  (run 23: 483 slew misses on routed wires, worst 404 ps);
+* the ECO round inside the detailed routing session, on by default;
+* after the tree, each clock sink more than 50 um from its leaf buffer
+  hangs on the nearest leaf of the same tree (``flow/scripts/leaf_outliers.tcl``;
+  run 23: 108 ps of clock pin slew at TT on three gate copies).
+
+Stage times at 12 threads: synthesis 3.0 minutes, floorplan 2.4, global
+placement 14.3 (timing- and routability-driven), resizing 1.6, detailed
+placement 2.1, tree 20.3, global routing stage 16.0.
+
+Tree stage
+----------
+
+The step for clock leaf outliers moved 8 sinks: five clock gates from
+``clknet_leaf_224_core_clk_root`` (115 to 118 um from its buffer), gates
+on leaves 221 and 279 (84 and 86 um), and three registers (51 to 53 um).
+Setup repair after the tree ended at +1.1 ps (run 23: -23.2 ps). The port
+register step left the core_clk port registers within -24.4 to +22.6 ps of
+their mean at SS (run 23: -22.0 to +44.9 ps) and -14.6 to +23.3 ps at FF;
+host_clk's were within -25.6 to +8.3 ps as built.
+
+Hold repair stopped early, at iteration 1,180 with -89.8 ps left (TNS -46
+ns, 5,106 endpoints at its start):
+
+.. code-block:: text
+
+   [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+   [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'scan_in[4]'.
+   post_cts: hold repair stopped at its bound: RSZ-3009
+
+The new ``scan_in`` buffer is the port's only load and is marked
+don't-touch, so the resizer found no load to put a hold buffer in front
+of. The stage catches a stop of hold repair and goes on (the message says
+"at its bound" whatever the cause). This is a fault of the stitch, to be
+fixed there: ``scan_in`` buffers need not be don't-touch, since only
+buffer removal could take them out and repair adds buffers on those paths.
+Changing the stitch would have rebuilt placement and the tree, about 45
+minutes, so run 25 went on and the ECO round clears the mark instead.
+
+Global routing
+--------------
+
+In front of global routing, repair_design fixed 341 slew and 36
+capacitance misses with 1,023 buffers (20% margin), and the hold cells
+step (``hold_mend``) then took the 12 rounds it is given: 2,596 HB4xp67
+cells, from -89.9 ps on ``u_sorter.bank_wr_data[237]`` down to endpoints
+at -2.8 ps, up to 200 endpoints a round. It ended on its round limit, not
+on a clean hold. Global routing took 10.1 minutes and ended without
+overflow after its extra rounds, at 2,324,555 um (run 23: 2,325,849 um).
+
+Detailed routing and the ECO round
+----------------------------------
+
+The first detailed route converged in 1 hour 22 minutes at 12 threads,
+with 22.7 GB at its peak:
+
+.. code-block:: text
+
+   iteration   0       1       2       3      4   5  6  7  8
+   violations  60,801  14,568  12,455  1,043  85  6  2  2  0
+
+The ECO round then (``eco:`` lines of ``5_2_route.log``; the flow's own
+extraction and constraints, both corners in one session):
+
+.. code-block:: text
+
+   before: slow setup -88.1 ps (TNS -5.48 ns), hold -28.1 ps
+   before: fast setup 151.2 ps (TNS 0.00 ns), hold -26.7 ps
+   before: 248 slew and 0 capacitance violations
+   repair_design, then 12 setup endpoints, then 1,719 hold endpoints
+   after repair, changed nets estimated: slow setup 0.8 ps, hold 13.4 ps
+   after repair, changed nets estimated: fast setup 187.9 ps, hold 5.0 ps
+   after repair, changed nets estimated: 0 slew and 0 capacitance violations
+   1072 cells added, 11 resized, 2 removed; 2 cells moved by legalization
+   wires removed from 2,106 nets, routed again by the incremental global router
+
+The extraction took 6 minutes and the figures 2; repair took under 5
+minutes. The don't-touch mark came off the 40 ``scan_in`` buffers before
+hold repair, which then ran to its end; the hold cells step after it found
+nothing short. Setup at -88.1 ps before the round came from slew on the
+routed wires: repair_design alone left 12 endpoints for setup repair.
