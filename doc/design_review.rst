@@ -201,9 +201,16 @@ Runs are named by their ``+test=`` argument in the testbench.
        23's tree adds the port register step (core_clk port registers
        within -22.0 to +44.9 ps of the mean at SS) and hold cells for the
        endpoints that hold repair leaves short (35 before global routing).
-       The finding stays open on the hold cell count and the clock pin slew.
-     - Tree stage of runs 15, 17, 21 and 23; sign-off clocks check of runs
-       18 and 21 (open)
+       Run 25 hangs clock sinks more than 50 um from their leaf buffer on a
+       nearer leaf (8 moved), which took the gate copies off the slow leaf;
+       its slowest clock pins (about 94 ps at TT, flow's extraction) are 7
+       registers on a leaf of 16 spread over 47 um. Its tree stage's hold
+       repair stopped early on the scan_in port buffers' don't-touch mark
+       (RSZ-3009), and the final netlist holds 6,030 HB4xp67 and 78 BUFx2
+       hold cells. The finding stays open on the hold cell count and the
+       clock pin slew.
+     - Tree stage of runs 15, 17, 21, 23 and 25; sign-off clocks check of
+       runs 18, 21 and 25 (open)
    * - C5
      - Detailed routing stopped after iteration 1 by setting.
      - High
@@ -225,12 +232,21 @@ Runs are named by their ``+test=`` argument in the testbench.
        changed nets (setup -139.5 to +1.0 ps, 737 slew misses to 82,
        estimated), but detailed routing of the changed nets in a fresh
        session did not converge. The ECO round now runs inside the
-       detailed routing session and converged on the flow's small example;
-       on this design it was stopped before it ran (run 24), so setup (-85.7
-       ps at SS in run 21, -29.4 ps in run 23) and slew (382 and 483 pins)
-       stay open.
-     - Tree stage of run 15; sign-off of runs 18 and 21; ECO of runs 19,
-       22 and 24 (open)
+       detailed routing session, on by default since run 25, with a slew
+       and capacitance margin of 20% on every repair_design of the flow.
+       In run 25 the round took the routed layout from -88.1 ps of setup,
+       -28.1 ps of hold and 248 slew misses (flow's extraction) to 0 slew
+       misses and hold met, and the second detailed route converged to no
+       violation in 32 minutes; setup came out at -9.8 ps on a core path
+       (flow's extraction), since the round repairs on estimates for the
+       nets it changes and the router's second pass routes every net again.
+       Sign-off reads -9.8 ps of setup at SS and -3.8 ps of hold at FF in
+       run 25, but the second route's wires break V1.M2.EN.2 (42,502 markers
+       in the windows drawn) and leave 21 M2 stubs that the GDS loses, so the
+       round costs the layout its DRC and LVS (runs/run25_eco.rst). The
+       finding stays open until a round on routed wires leaves no miss.
+     - Tree stage of run 15; sign-off of runs 18, 21 and 25; ECO of runs
+       19, 22, 24 and 25 (open)
    * - C7
      - Drop of 6.96% and 6.69% against 3%, hottest below the lowest feed row
        and at an SRAM.
@@ -245,9 +261,12 @@ Runs are named by their ``+test=`` argument in the testbench.
        buffers that failed its grid check); on a copy of its final database with
        those 80 supply pins tied by hand, sign-off's ir check reads 2.73% on
        VDD and 2.58% on VSS (runs/run23_eco.rst). That is a reading of a
-       patched copy, not a sign-off run.
-     - Sign-off IR check of runs 18 and 21 (VSS closed,
-       VDD open); ir check on run 23's patched database
+       patched copy, not a sign-off run. Run 25's sign-off VSS solve reads
+       4.24% (29.7 mV) on the bottom row at x = 406 um, under the s_rsp_
+       capture logic and its hold cells; the bottom rows have a VDD strap of
+       their own and no VSS one.
+     - Sign-off IR check of runs 18 and 21; ir check on run 23's patched
+       database; VSS solve of run 25 (open)
    * - C8
      - ``check-util`` had no bound, so it could not fail.
      - Low

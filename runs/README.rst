@@ -259,6 +259,16 @@ estimates. A dash means the stage did not produce the figure.
      - 28,564 at 70% of iteration 1, stopped
      - -
      - :doc:`run23_eco`
+   * - 25
+     - 2026-12-25
+     - Routed with the ECO round and finished; sign-off run not ended at hand-in (drc and lvs failed on the ECO round's second route, slack open)
+     - -9.8 (sign-off, routed and extracted)
+     - -0.01 (same)
+     - -3.8 (same, shift at FF)
+     - 0 (global routing)
+     - 0 (detailed routing, both passes); sign-off DRC 42,551 markers
+     - -
+     - :doc:`run25_eco`
 
 Run 3 has 131,735 cells after synthesis, run 6 131,359, run 8 131,641
 and run 9 132,597, all in a core of 591.8 by 148.0 um (die 596.2 by 152.3 um). The
@@ -292,3 +302,10 @@ commit fd8e04b, with the stages up to the tree taken from run 17's build
 folder, whose keys matched. Its figures are the sign-off run's, with
 extracted parasitics and propagated clocks. Run 19 ran the ECO stage of
 commit 2150127 on a copy of run 18's build folder.
+
+Run 25 is a ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone
+whose stages all ran on the inputs of commit de00387, the clone following
+later commits with ``git pull`` (runs/run25_eco.rst says which stage ran at
+which commit). Its figures are those of the sign-off checks that had ended
+at hand-in. The DRC figure is the judged markers in the 192 windows that
+sign-off drew.

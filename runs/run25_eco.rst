@@ -104,3 +104,93 @@ minutes. The don't-touch mark came off the 40 ``scan_in`` buffers before
 hold repair, which then ran to its end; the hold cells step after it found
 nothing short. Setup at -88.1 ps before the round came from slew on the
 routed wires: repair_design alone left 12 endpoints for setup repair.
+
+The second detailed route converged in 32 minutes:
+
+.. code-block:: text
+
+   iteration   0      1    2   3  4
+   violations  7,780  273  97  2  0
+
+The whole detailed routing stage (both routes, the round and its two
+extractions) took 2 hours 10 minutes; fill, the final report (19.1
+minutes) and the GDS followed.
+
+Pending list and the sign-off run
+---------------------------------
+
+The make command was stopped when it reached the sign-off run (04:35 UTC),
+and the pending list was set from the final database first: read-only
+OpenROAD sessions, one a corner, with the flow's final SPEF and
+constraints (``6_final.sdc``) gave setup -64.1 ps at SS on the flow's own
+bound from ``scan_en`` to the clock gates (a flow constraint; sign-off
+holds ``scan_en`` by case analysis in both modes) and -9.8 ps on
+``u_sorter.bank_wr_data[54]``, hold +3.4, +0.5 and -3.8 ps at SS, TT and
+FF, no slew or capacitance miss, and 7 register clock pins near 94 ps at
+TT, all on ``clknet_leaf_182_core_clk_root_regs`` (16 registers of return
+banks 3 and 5 over x = 465 to 513 um, the far seven 21 to 34 um from the
+BUFx8). So the list kept slack and clocks and lost electrical, grid and ir
+(ir on the strength of run 23's patched reading, 2.73%). The same command
+then ran again from the same build (every stage up to date) and went
+straight to the sign-off run, at 04:36 UTC.
+
+``make -k checks`` on run 25's build, run beside the sign-off run, passed
+every check: check-xprop on the synthesized and final netlists (700 core
+and 637 host cycles, no unknown control value), SLVT 6.74%, grid track
+shares, layers, utilization 42.78%, scan (40 chains, 771 shift cycles,
+2,560 bits, none wrong).
+
+Sign-off figures (one corner at a time, sign-off's extraction):
+
+.. code-block:: text
+
+   PASS  lock, design, bench (15), coverage, size, structure, placement (4),
+         equiv (6), mutants, gatesim (22), crossings (5), grid (7),
+         power (4), macros (11), parasitics (3), electrical (13),
+         corners (11), rtl (6)
+   OPEN  slack  33 of 36 items passed
+         setup/func/SS  -9.781 ps, u_sorter.head_select[1] to
+                        u_sorter.bank_wr_data[54]; 1 of 33,624 endpoints
+         hold/func/FF   -1.602 ps, u_sorter.builder_dest[119] to
+                        u_sorter.g_snapshot[2].dest_q[119]; 8 endpoints, 6.06 ps in all
+         hold/shift/FF  -3.805 ps, u_packetizer.entry_beat[686] to
+                        u_packetizer.g_word[24].word_q[100]/SI; 11 endpoints, 12.3 ps in all
+   FAIL  lvs  6 of 7 items passed
+         gds/wires  21 wires, vias or pins of the database are missing from
+                    the GDS: on M2 at 262.194 4.437 um, 559.734 7.515 um, ...
+   FAIL  drc  2 of 8 items passed
+         gds/wires  the same 21 wires
+         V1.M2.EN.2 42,502 (enclosure of V1 by M2 on one side, 5 nm)
+         M2.S.6 32, M3.S.6 13, V1.S.3 3, M2.S.2 1
+         (192 of the die's 960 windows drawn; rules that stock blocks
+         break too are not judged)
+
+The 21 missing wires are M2 stubs that the second route ends a few nm
+past a via with no end extension, such as ``( 262200 4437 ) ( 262197 * 0 )``
+on net ``_005136_``; KLayout warned of 28 such wires ("short-edged begin
+or end segments") when it streamed the DEF, against none for run 23's DEF.
+Streamed again with KLayout's joined-paths reading, the warnings went, but
+sign-off's lvs (``signoff run --only lvs`` on a copy of the build with that
+GDS) still found the same 21 wires missing, so the option was not kept.
+On one clip of 15 by 15 um at (445, 45) um, the sign-off deck finds 637
+V1.M2.EN.2 markers on run 25's GDS (the same with either reading) and 6 on
+run 23's, and both DEFs use the same via definitions and as many wire ends
+without extension. The first route of run 25 is kept as
+``5_2_route_before_eco.odb``; it has not been streamed and judged.
+
+The VSS solve of sign-off's ir check (``build/signoff/alderney_ave/ir/VSS.log``,
+finished at 05:24 UTC) reads a worst drop of 29.7 mV, 4.24% against the 3%
+limit, at x = 406 um on the bottom row (y = 5.4 um), under the ``s_rsp_``
+capture logic; the drop above 25 mV lies within x = 380 to 440 um, y = 0
+to 20 um. Run 23's patched copy read 2.58% on VSS with its worst at return
+bank 5. The bottom rows have a VDD strap of their own (C7) and no VSS one,
+and run 25 puts more cells there (2,596 hold cells before global routing,
+the 20% slew margin). The ir check's own verdict and the VDD solve had not
+come at hand-in.
+
+At hand-in (about 06:00 UTC, 84 minutes into the sign-off run), clocks,
+routing, ir, sdc, constrained, exceptions, levels, goals, faults and record
+had not reported; two exception audits (func and shift at SS, one thread
+each) had been running for 35 minutes. The run cannot end in SIGNOFF PASS
+or OPEN, since drc and lvs failed without a pending row; the pending list
+now carries them, ir and slack with these figures.

@@ -8,67 +8,63 @@ engine, and returns the old values of each batch to the DMA write engine as
 512-bit result lines. It is one flat level, `alderney_ave`, built on ASAP7
 with a seven-layer metal stack (M1 to M7) at 1.1 GHz, with 17 SRAM macros.
 
-![Routed layout of run 23](runs/img/run23_final_all.jpg)
+![Routed layout of run 25](runs/img/run25_final_all.jpg)
 
 ## Status
 
 The block is not signed off. Release 1.0 (commit fd8e04b, run 18) stays
-the release. The latest whole sign-off run is run 21: `make signoff
-SIGNOFF_FLAGS=--record` on a clean clone of commit 20e9f1c, continued from
-run 20's placement (runs/run20_hold.rst, runs/signoff.csv). It ended in
-SIGNOFF OPEN: 24 checks passed, and the four that failed (ir, slack, clocks,
-electrical) are on the pending list. The layout routed clean (no routing,
-DRC or LVS finding). Its misses:
+the release. The latest build is run 25: `make signoff
+SIGNOFF_FLAGS=--record FLOW_THREADS=12 SIGNOFF_THREADS=12` in a clean clone,
+every stage on the inputs of commit de00387, continued in the same clone
+after commits that changed later stages only (runs/run25_eco.rst). It is
+the first build with the ECO round on routed wires. Its sign-off run had
+not ended at hand-in (clocks, routing, ir, the exception audits and the
+rest were still going), so its verdict line and runs/signoff.csv are not
+yet written. It cannot end in SIGNOFF PASS or OPEN: drc and lvs failed on
+wires of the ECO round's second detailed route, which the run's pending
+list did not hold, and the VSS solve of its ir check reads 4.24%. The
+latest whole sign-off run stays run 21 (runs/run20_hold.rst). Run 25's
+figures so far, beside run 23's (the partial sign-off of commit cafc818,
+without the ECO round):
 
-| Miss | Limit | Run 21 (20e9f1c) | Run 23 (cafc818, partial) | Cause |
+| Miss | Limit | Run 23 (cafc818, partial) | Run 25 (de00387) | Cause |
 | --- | --- | --- | --- | --- |
-| Setup at SS | no violation | -85.7 ps, 51 endpoints (TNS -1.09 ns) | -29.4 ps, 58 endpoints (0.41 ns) | Repair ends before routing; routed wires are slower than the estimate. The ECO round on routed wires (`FLOW_ECO=1`) has not yet run on this design |
-| Hold, func (SS, TT, FF) | no violation | -10.7, -12.5, -34.8 ps (332 endpoints at FF) | pass, -3.5, -16.4 ps (136 endpoints at FF, SRAM data inputs) | No hold repair on routed wires |
-| Hold, shift (SS, TT, FF) | no violation | -27.4, -24.8, -34.8 ps | -34.5, -33.1, -36.2 ps | Scan hops between leaves of the tree, no repair on routed wires |
-| Slew | 320 ps | 382 pins at SS, worst 596 ps | 483 pins at SS, worst 404 ps; 128 at FF on `scan_en` to clock gates | No slew repair on routed wires |
-| Port buffers | a buffer on every digital port | 40 `scan_out` ports | `scan_in[8]` | Run 21: chains stitched after the flow buffers the ports (now a BUFx2 after each gate); run 23: not yet read |
-| Supply pins on their nets (grid) | all | pass | 80 pins of the 40 `scan_out` buffers | Don't-touch buffers skipped by `global_connect`; tied at creation since ff7d41c, not yet judged |
-| Clock pin slew | at most 60 ps | 112.7 ps at TT on 4 of 28,004 pins | not yet reported | One leaf of the tree |
-| Static drop, VDD | 3% | 3.84% (26.9 mV at return bank 2) | not counted (unpowered buffers) | Run 21: thin M5 and M6 VDD straps; run 23 has the grid sized from the rails' maps |
+| Setup at SS | no violation | -29.4 ps, 58 endpoints (0.41 ns) | -9.8 ps, 1 endpoint (`u_sorter.head_select[1]` to `bank_wr_data[54]`) | The ECO round repairs on estimates for the nets it changes, and the router's second pass routes every net again |
+| Hold, func (FF) | no violation | -16.4 ps, 136 endpoints | -1.6 ps, 8 endpoints (6 ps in all) | Same |
+| Hold, shift (FF) | no violation | -36.2 ps | -3.8 ps, 11 endpoints (12 ps in all) | Same |
+| Clock pin slew | at most 60 ps at TT | not reported | not reported by sign-off at hand-in; 7 pins near 94 ps read on the final database with the flow's extraction | A leaf of 16 registers spread over 47 um (return banks 3 and 5), under the 50 um at which the leaf step moves a sink |
+| DRC (judged rules) | none | not reported | V1.M2.EN.2 (V1 enclosure by M2) 42,502 markers in the 192 windows drawn, M2.S.6 32, M3.S.6 13, V1.S.3 3, M2.S.2 1 | Wires of the ECO round's second detailed route: on a 15 by 15 um clip the deck finds 637 V1.M2.EN.2 markers there, and 6 on run 23's layout |
+| LVS, GDS against database | every wire in the GDS | pass | 21 M2 wires of the database missing from the GDS | Stubs of a few nm with no end extension from the same route (KLayout warned of 28 when streaming; run 23 none) |
+| Static drop, VSS | 3% | 2.58% (patched copy) | 4.24% (29.7 mV at x = 406 um on the bottom row) | Current of the `s_rsp_` capture logic and its hold cells on the bottom row, which has a VDD strap of its own and no VSS one |
+| Slew, port buffers, supply pins | see the targets | 483 slew misses, `scan_in[8]`, 80 pins | pass (electrical 13 of 13, grid 7 of 7) | The slew margin, the stitch's port buffers and the supply ties |
 
-Run 23 is the next build: `make signoff SIGNOFF_FLAGS=--record
-FLOW_THREADS=6 SIGNOFF_THREADS=6` on a clean clone of commit cafc818
-(runs/run23_eco.rst). Its tree ended at -23.2 ps of setup (placement
-parasitics); the hold cells before global routing left four endpoints at
--1.6 to -1.9 ps. Global routing ended without overflow after 6 rounds, and
-detailed routing converged to no violation in 2 hours 4 minutes at 6
-threads.
-`make -k checks` on its build passed every check (check-xprop on the
-synthesized and final netlists, SLVT 6.63%, grid track shares, layers,
-utilization 42.78%, scan: 40 chains, 771 shift cycles, no wrong bit). Its
-sign-off run had not ended at hand-in. Of the checks it had finished,
-lock, design, bench, coverage, size, structure, equiv, placement,
-crossings, lvs, gatesim, mutants, parasitics, corners, macros and power
-passed. Against run 21, setup at SS went from -85.7 to -29.4 ps (58
-endpoints, 0.41 ns in all), hold in func from -34.8 to -16.4 ps at FF (136
-endpoints; SS passes, TT -3.5 ps), and hold in shift is -34.5, -33.1 and
--36.2 ps at SS, TT and FF; slew misses rose to 483 pins at SS (worst 404
-ps, against 596) and 110 and 128 at TT and FF, where the worst are clock
-gates' SE pins on `scan_en`; port_buffers now fails on one port only,
-`scan_in[8]`, whose cause has not been read yet. The drop could not be
-counted, and grid failed, for one cause: the 80 supply
-pins of the 40 new `scan_out` buffers were on no net, since the buffers
-are marked don't-touch and the flow's later `global_connect` passes over
-such cells. Commit ff7d41c ties their supply pins when they are made; no
-sign-off run has judged that yet, so run 23 ends in SIGNOFF FAIL whatever
-its remaining checks give. The layout pictures of its final stage are
-runs/img/run23_final_*.jpg.
+Run 25 closes the slew, port buffer and grid misses of run 23 and takes
+setup from -29.4 to -9.8 ps and hold from -36.2 to -3.8 ps. Its ECO round
+(in the detailed routing session) took the routed layout from -88.1 ps of
+setup, -28.1 ps of hold and 248 slew misses (flow's extraction) to 0 slew
+misses and hold met; the second detailed route converged to no violation
+in 32 minutes, but its wires break a via enclosure rule that the router
+does not see and leave stubs that the GDS loses. `make -k checks` on its
+build passed every check. The layout pictures of its final stage are
+runs/img/run25_final_*.jpg.
 
-Since run 21, the build has the power grid planned from the drop maps
-(wider M5 and M6 VDD straps, a VDD strap for the bottom rows, one SRAM grid
-per macro), a buffer after each `scan_out` gate, a step after the tree
-that moves the core_clk port registers toward the registers' mean arrival
-(`flow/scripts/port_skew.tcl`), and hold cells for the endpoints that hold
-repair leaves short (`flow/scripts/hold_mend.tcl`). Run 24 is the same
-build with the ECO round in the detailed routing session (`FLOW_ECO=1`):
-it was stopped in its first detailed route, to leave the machine's
-cores and memory to run 23, so the ECO round has run to the end only on
-the flow's small `gcd` example, and `FLOW_ECO` stays 0 by default.
+What is open and what comes next:
+
+* drc and lvs: find why the second detailed route, in the same session
+  after the incremental global route, leaves M2 ends without enclosure of
+  V1 where the first route does not (its database before the ECO,
+  `5_2_route_before_eco.odb`, is kept in the build); until then the ECO
+  round costs the layout its DRC.
+* slack: a second ECO round, or a setup and hold margin in the round, for
+  the changes that the router's second pass brings.
+* clocks: a leaf step that splits wide leaves, not only far sinks.
+* ir: a VSS strap for the bottom rows beside the VDD one, and fewer hold
+  cells at the `s_rsp_` capture registers.
+* The stitch marks the `scan_in` buffers don't-touch, and the tree stage's
+  hold repair then stops with RSZ-3009 (run 25); the ECO round clears the
+  mark, the stitch does not yet.
+* Hold cells: 6,030 HB4xp67 and 78 BUFx2 in run 25, against the few
+  thousand aimed at.
 
 ## Release 1.0
 
