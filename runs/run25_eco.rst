@@ -175,8 +175,13 @@ GDS) still found the same 21 wires missing, so the option was not kept.
 On one clip of 15 by 15 um at (445, 45) um, the sign-off deck finds 637
 V1.M2.EN.2 markers on run 25's GDS (the same with either reading) and 6 on
 run 23's, and both DEFs use the same via definitions and as many wire ends
-without extension. The first route of run 25 is kept as
-``5_2_route_before_eco.odb``; it has not been streamed and judged.
+without extension. The first route of run 25, kept as
+``5_2_route_before_eco.odb``, was written as DEF and streamed the same way
+(its upper vias VIA56 and VIA67 were not found by the stream, with a
+warning each, so only the lower layers of that GDS are complete): on the
+same clip the deck finds 2 V1.M2.EN.2 markers there, and KLayout gave no
+short-segment warning. So the markers and the lost stubs come with the ECO
+round's second detailed route.
 
 The VSS solve of sign-off's ir check (``build/signoff/alderney_ave/ir/VSS.log``,
 finished at 05:24 UTC) reads a worst drop of 29.7 mV, 4.24% against the 3%

@@ -33,7 +33,7 @@ without the ECO round):
 | Hold, func (FF) | no violation | -16.4 ps, 136 endpoints | -1.6 ps, 8 endpoints (6 ps in all) | Same |
 | Hold, shift (FF) | no violation | -36.2 ps | -3.8 ps, 11 endpoints (12 ps in all) | Same |
 | Clock pin slew | at most 60 ps at TT | not reported | not reported by sign-off at hand-in; 7 pins near 94 ps read on the final database with the flow's extraction | A leaf of 16 registers spread over 47 um (return banks 3 and 5), under the 50 um at which the leaf step moves a sink |
-| DRC (judged rules) | none | not reported | V1.M2.EN.2 (V1 enclosure by M2) 42,502 markers in the 192 windows drawn, M2.S.6 32, M3.S.6 13, V1.S.3 3, M2.S.2 1 | Wires of the ECO round's second detailed route: on a 15 by 15 um clip the deck finds 637 V1.M2.EN.2 markers there, and 6 on run 23's layout |
+| DRC (judged rules) | none | not reported | V1.M2.EN.2 (V1 enclosure by M2) 42,502 markers in the 192 windows drawn, M2.S.6 32, M3.S.6 13, V1.S.3 3, M2.S.2 1 | Wires of the ECO round's second detailed route: on a 15 by 15 um clip the deck finds 637 V1.M2.EN.2 markers, against 2 on run 25's first route and 6 on run 23's layout |
 | LVS, GDS against database | every wire in the GDS | pass | 21 M2 wires of the database missing from the GDS | Stubs of a few nm with no end extension from the same route (KLayout warned of 28 when streaming; run 23 none) |
 | Static drop, VSS | 3% | 2.58% (patched copy) | 4.24% (29.7 mV at x = 406 um on the bottom row) | Current of the `s_rsp_` capture logic and its hold cells on the bottom row, which has a VDD strap of its own and no VSS one |
 | Slew, port buffers, supply pins | see the targets | 483 slew misses, `scan_in[8]`, 80 pins | pass (electrical 13 of 13, grid 7 of 7) | The slew margin, the stitch's port buffers and the supply ties |
