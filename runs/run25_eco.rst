@@ -193,9 +193,11 @@ and run 25 puts more cells there (2,596 hold cells before global routing,
 the 20% slew margin). The ir check's own verdict and the VDD solve had not
 come at hand-in.
 
-At hand-in (about 06:00 UTC, 84 minutes into the sign-off run), clocks,
-routing, ir, sdc, constrained, exceptions, levels, goals, faults and record
-had not reported; two exception audits (func and shift at SS, one thread
-each) had been running for 35 minutes. The run cannot end in SIGNOFF PASS
+At hand-in (06:15 UTC, 99 minutes into the sign-off run), clocks, routing,
+ir, sdc, constrained, exceptions, levels, goals, faults and record had not
+reported; two timing audits (func and shift at SS, one thread each, their
+audit.tsv at 8 and 9 MB and growing) had been running for 51 minutes. Why
+they take so much longer than in run 21, whose whole sign-off run took
+about 40 minutes, has not been read. The run cannot end in SIGNOFF PASS
 or OPEN, since drc and lvs failed without a pending row; the pending list
 now carries them, ir and slack with these figures.
