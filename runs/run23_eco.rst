@@ -191,8 +191,8 @@ without taps, fill and decap (9,396 of 141,620), grid track shares (M5
 2,560 bits, none wrong). The final netlist holds 7,320 HB4xp67 hold cells
 and 101 BUFx2 hold buffers (run 21: 6,275 and 41).
 
-Run 23 read again on its final database (next session)
--------------------------------------------------------
+Run 23 read again on its final database (2026-12-25)
+----------------------------------------------------
 
 Read in OpenROAD on run 23's ``6_final.odb`` before run 25 was started:
 
