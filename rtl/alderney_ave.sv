@@ -164,6 +164,7 @@ module alderney_ave
   logic [SLOT_W-1:0]      count_slot;
   logic [3:0]             count_elements;
   logic [SLOTS-1:0]       complete_pending;
+  logic                   close_pending;
   logic                   take_valid;
   logic [SLOT_W-1:0]      take_slot;
   logic [SLOT_W-1:0]      info_slot;
@@ -196,6 +197,7 @@ module alderney_ave
     .count_slot        (count_slot),
     .count_elements    (count_elements),
     .complete_pending  (complete_pending),
+    .close_pending     (close_pending),
     .take_valid        (take_valid),
     .take_slot         (take_slot),
     .info_slot         (info_slot),
@@ -370,6 +372,7 @@ module alderney_ave
     .rst              (core_rst),
     .test_en          (scan_en),
     .complete_pending (complete_pending),
+    .close_pending    (close_pending),
     .take_valid       (take_valid),
     .take_slot        (take_slot),
     .info_slot        (info_slot),

@@ -23,6 +23,7 @@ module ave_batch_table
   input  logic [SLOT_W-1:0] count_slot,
   input  logic [3:0]        count_elements,
   output logic [SLOTS-1:0]  complete_pending,
+  output logic              close_pending,
   input  logic              take_valid,
   input  logic [SLOT_W-1:0] take_slot,
   input  logic [SLOT_W-1:0] info_slot,
@@ -188,6 +189,11 @@ module ave_batch_table
     if (rst) close_check <= '0;
     else close_check <= close_hit;
   end
+
+  // A close under check may set its slot's complete bit in this cycle. The
+  // result holds a status line while one is, so a batch that closed before
+  // a status command is seen by it.
+  assign close_pending = |close_check;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin

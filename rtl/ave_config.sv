@@ -30,7 +30,7 @@ module ave_config
   logic                      status_request;
   logic                      clear;
   logic [3:0]                limit_next;
-  logic [COUNTERS-1:0]       counter_event;
+  logic [COUNTERS-1:0][1:0]  counter_step;
   logic [COUNTERS-1:0][31:0] counter;
   logic [COUNTERS-1:0][31:0] counter_next;
   logic [COUNTERS-1:0][31:0] snapshot;
@@ -92,31 +92,41 @@ module ave_config
     end
   end
 
-  // count events, in status word order
-  assign counter_event[0] = events_q.batch_started;
-  assign counter_event[1] = events_q.batch_done;
-  assign counter_event[2] = events_q.packet_sent;
-  assign counter_event[3] = events_q.response_accepted;
-  assign counter_event[4] = events_q.response_dropped;
-  assign counter_event[5] = events_q.batch_host_reset;
-  assign counter_event[6] = events_q.batch_cut;
-  assign counter_event[7] = events_q.batch_empty;
-  assign counter_event[COMMAND_WORD] = command_q;
-  assign counter_event[9] = events_q.builder_evicted;
+  // count events, in status word order; a packet beat can start two packets,
+  // and every other event occurs at most once a cycle
+  assign counter_step[0] = 2'(events_q.batch_started);
+  assign counter_step[1] = 2'(events_q.batch_done);
+  assign counter_step[2] = events_q.packet_sent;
+  assign counter_step[3] = 2'(events_q.response_accepted);
+  assign counter_step[4] = 2'(events_q.response_dropped);
+  assign counter_step[5] = 2'(events_q.batch_host_reset);
+  assign counter_step[6] = 2'(events_q.batch_cut);
+  assign counter_step[7] = 2'(events_q.batch_empty);
+  assign counter_step[COMMAND_WORD] = 2'(command_q);
+  assign counter_step[9] = 2'(events_q.builder_evicted);
 
   // Each counter keeps a flag per byte that is set while the byte is all ones,
   // so the carry into a byte comes from registers. Synthesis would otherwise
-  // map the 32-bit increment to a serial carry chain.
+  // map the 32-bit increment to a serial carry chain. The low byte adds the
+  // step (0 to 2) and carries when it passes 255; a step of 2 carries from
+  // 254 and 255, seen from the byte's top seven bits.
   logic [COUNTERS-1:0][3:0]  byte_ones;
   logic [COUNTERS-1:0][3:0]  byte_ones_next;
 
   always_comb begin
     for (int w = 0; w < COUNTERS; w++) begin
-      for (int b = 0; b < 4; b++) begin
+      logic       low_carry;
+      logic [7:0] low_value;
+      low_value = counter[w][7:0];
+      low_carry = counter_step[w][1] ? &low_value[7:1] : counter_step[w][0] & byte_ones[w][0];
+      counter_next[w][7:0] = low_value + 8'(counter_step[w]);
+      byte_ones_next[w][0] = counter_step[w] == 2'd0 ? byte_ones[w][0] :
+                             low_value == 8'hff - 8'(counter_step[w]);
+      for (int b = 1; b < 4; b++) begin
         logic       byte_carry;
         logic [7:0] byte_value;
-        byte_carry = counter_event[w];
-        for (int c = 0; c < b; c++) begin
+        byte_carry = low_carry;
+        for (int c = 1; c < b; c++) begin
           byte_carry = byte_carry & byte_ones[w][c];
         end
         byte_value = counter[w][8*b +: 8];

@@ -42,7 +42,7 @@ module ave_packetizer
   output logic                        m_pkt_valid,
   input  logic                        m_pkt_ready,
 
-  output logic                        ev_packet_sent
+  output logic [1:0]                  ev_packet_sent
 );
 
   localparam int QUEUE = 4;
@@ -368,8 +368,6 @@ module ave_packetizer
   logic              taken;
   logic [1:0]        taken_start;
   logic [1:0][15:0]  sent_high;
-  logic [4:0]        sent_pending;
-  logic [4:0]        sent_total;
 
   assign taken = prev_occupancy + 2'(prev_push) != occupancy;
   assign taken_start = prev_start & {2{taken}};
@@ -398,18 +396,16 @@ module ave_packetizer
       prev_occupancy <= '0;
       prev_push <= 1'b0;
       tag_outstanding <= '0;
-      sent_pending <= '0;
     end else begin
       prev_occupancy <= occupancy;
       prev_push <= push;
       tag_outstanding <= (tag_outstanding & ~answered_mask) | sent_mask;
-      sent_pending <= sent_total - 5'(ev_packet_sent);
     end
   end
 
-  // Two packets can start in one beat, so the event is spread over cycles.
-  assign sent_total = sent_pending + 5'(taken_start[0]) + 5'(taken_start[1]);
-  assign ev_packet_sent = (sent_pending != 5'd0) | (|taken_start);
+  // Two packets can start in one beat, and both are counted in the cycle
+  // in which the transfer is found.
+  assign ev_packet_sent = 2'(taken_start[0]) + 2'(taken_start[1]);
 
   // assembly ring
   // A packet takes ceil(count / 2) consecutive halves of the ring, so ring

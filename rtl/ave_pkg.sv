@@ -64,11 +64,12 @@ package ave_pkg;
     logic [63:0] operand;
   } element_word_t;
 
-  // status counter events, one pulse per event
+  // status counter events, one pulse per event; packet_sent counts the
+  // packet starts of one transferred beat (0 to 2)
   typedef struct packed {
     logic batch_started;
     logic batch_done;
-    logic packet_sent;
+    logic [1:0] packet_sent;
     logic response_accepted;
     logic response_dropped;
     logic batch_host_reset;

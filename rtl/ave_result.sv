@@ -7,6 +7,7 @@ module ave_result
   input  logic                   rst,
   input  logic                   test_en,
   input  logic [SLOTS-1:0]       complete_pending,
+  input  logic                   close_pending,
   output logic                   take_valid,
   output logic [SLOT_W-1:0]      take_slot,
   output logic [SLOT_W-1:0]      info_slot,
@@ -280,13 +281,17 @@ module ave_result
   assign ev_batch_done = release_valid;
 
   // Status line when no complete batch waits. The wait is seen from a flop.
-  // status_valid rises one cycle after the command is taken, so every batch
-  // that was complete when the command was taken is already seen.
+  // status_valid rises two cycles after the configuration takes the command.
+  // A batch that ended before the command on the stream closed at the latest
+  // in that cycle; its close is checked one cycle later and sets its complete
+  // bit the cycle after. The flop takes the close checks beside the complete
+  // bits, so when status_valid rises every batch that was complete when the
+  // command was taken is seen, whether a response or its close completed it.
   always_ff @(posedge clk) begin
     if (rst) begin
       pending_any <= 1'b0;
     end else begin
-      pending_any <= |complete_pending;
+      pending_any <= (|complete_pending) | close_pending;
     end
   end
 

@@ -259,8 +259,24 @@ if {$::env(FLOW_REPAIR)} {
     # there on 2,497 gcells.
     set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
     unset_dont_use $hold_cells
+
+    # Clear the scan_in port buffers' don't-touch mark around hold repair
+    # Each is its port's only load, and hold repair on a scan_in port stopped with RSZ-3009
+    # in run 25 (no load that insert_buffer may drive), 89.8 ps short. Hold repair only adds
+    # buffers, so the port buffers stay; the mark is set again for the later repairs.
+    set port_buffers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match scan_in_buffer_* [$inst getName]] && [$inst isDoNotTouch]} {
+            $inst setDoNotTouch 0
+            lappend port_buffers $inst
+        }
+    }
+    puts "post_cts: don't-touch cleared on [llength $port_buffers] scan_in port buffers for hold repair"
     if {[catch {repair_timing_helper -hold -max_buffer_percent 15} message]} {
         puts "post_cts: hold repair stopped at its bound: $message"
+    }
+    foreach inst $port_buffers {
+        $inst setDoNotTouch 1
     }
     set_dont_use $hold_cells
     detailed_placement
