@@ -86,7 +86,8 @@ Reset the transport engine and the DMA write engine together with
 response that was in flight across the reset would otherwise meet a tag
 that has been given to a new packet and complete the wrong batch.
 
-Hold each reset low for at least 16 ns with both clocks running. The block
+Hold each reset low for at least the length that :doc:`interface` gives
+(Clocks and resets), with both clocks running. The block
 has no asynchronous reset inside, and a shorter pulse can leave one side
 of the crossing FIFO out of step with the other.
 

@@ -41,10 +41,12 @@ Clocks and resets
        0 while ``scan_en`` is 0. In the RTL it is always 0, and in the
        netlist each bit is its chain's last flop gated by ``scan_en``.
 
-Both clocks must run while either reset is low. Each reset must stay low
-for at least 16 cycles of the slower clock (16 ns), which covers the reset
-synchronizers of both domains, the transfer of each reset into the other
-domain and the crossing FIFO. A shorter pulse is not supported.
+Both clocks must run while either reset is low. While both resets are
+high, either clock may be held low for any time. Each reset must stay low
+for at least 16 cycles of the slower clock at its unspread period (16 ns
+at the rated clocks), which covers the reset synchronizers of both
+domains, the transfer of each reset into the other domain and the
+crossing FIFO. A shorter pulse is not supported.
 
 Request stream (``s_req_``)
 ---------------------------
@@ -148,9 +150,10 @@ from 0) is element ``2b + e`` of the batch, so a batch has up to 32
 elements. An element whose valid bit is 0 is a hole. It is not sent, and
 its result lane is zero.
 
-A batch longer than 16 beats is ended after its 16th beat. Its remaining
-beats are accepted and discarded up to and including the beat with
-``s_req_tlast``. Its result lines carry kind 2.
+A batch whose 16th beat has no ``s_req_tlast`` is ended with that beat,
+whatever follows, and its result lines carry kind 2. Its remaining beats
+are accepted and discarded at the ingress, before the crossing FIFO, up
+to and including the beat with ``s_req_tlast``.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -292,8 +295,9 @@ packet.
      - 1
      - Response accepted. It is a registered output.
 
-Responses may return in any order. A response whose tag is not
-outstanding is dropped and counted.
+Responses may return in any order. While ``s_rsp_ready`` is low, the
+transport engine may change or withdraw its response. A response whose tag
+is not outstanding is dropped and counted.
 
 Result link (``m_res_``)
 ------------------------
@@ -335,10 +339,11 @@ rules as the packet link.
 
 A batch of ``B`` beats returns ``ceil(B/4)`` result lines. A batch with no
 valid element completes as soon as it ends and returns exactly one line of
-zeros, whatever its length. The lines of one batch leave in order
-(``m_res_line`` 0, 1, 2, 3), with ``m_res_last`` on the last one. No line
-of another batch and no status line comes between them, but idle cycles
-may.
+zeros, whatever its length. A batch counts as having no valid element when
+none of its valid elements reaches the core. The lines of one batch leave
+in order (``m_res_line`` 0, 1, 2, 3), with ``m_res_last`` on the last one.
+No line of another batch and no status line comes between them, but idle
+cycles may.
 
 Status line
 ~~~~~~~~~~~
@@ -373,7 +378,8 @@ command, and wrap.
    * - 9
      - Builders closed early for lack of a free builder
    * - 10
-     - Bits 3:0 packet element limit, bits 7:4 ``N_BUILDERS``
+     - Bits 3:0 packet element limit, bits 7:4 ``N_BUILDERS``, bits 31:8
+       zero
    * - 15:11
      - Zero
 
@@ -443,17 +449,21 @@ are builders, the packet element limit at 8, and a transport round trip
 (from the transfer of a packet's first beat to its response being
 presented) of at most 200 core cycles, the engine accepts one request
 beat on every host cycle, so a 32-element batch takes 16 host cycles.
-The engine sends at most one packet per core cycle, so a batch of ``b``
-beats keeps this rate when it makes at most ``1.1 b`` packets. Every
-batch of 16 beats does, and so does a batch of 9 beats or more with at
-most ``N_BUILDERS`` destinations. A shorter batch to many destinations
-can take longer than its beats. The bound on the round trip comes from
-the 256 tags: the worst mix at 8 builders makes 11 packets in 17.6 core
-cycles, so the tags last about 410 core cycles, less the engine's own
-latency. A response that
-completes a batch, accepted on a core clock edge, raises ``m_res_valid``
-with line 0 of that batch no later than 9 core cycles after that edge
-when nothing else is queued for the result link and the return banks.
+The result link takes at least L + 4 core cycles for a batch of L result
+lines, and the engine sends at most one packet per core cycle, so a batch
+of ``b`` beats keeps this rate when it has at least six beats and makes at
+most ``1.1 b`` packets. Every batch of 16 beats does, and so does a batch
+of 9 beats or more with at most ``N_BUILDERS`` destinations. A batch of
+one to four beats takes five core cycles, and one of five beats six.
+Configuration beats are taken at one per host cycle, except that a
+command with the ``status`` bit takes three core cycles.
+
+The bound on the round trip comes from the 256 tags: the worst mix at 8
+builders makes 11 packets in 17.6 core cycles, so the tags last about 410
+core cycles, less the engine's own latency. A response that completes a
+batch, accepted on a core clock edge, raises ``m_res_valid`` with line 0
+of that batch no later than 9 core cycles after that edge when nothing
+else is queued for the result link and the return banks.
 
 Resets
 ------
@@ -469,7 +479,7 @@ Resets
        its last element that reached the core and completes normally,
        with kind 1 on its result lines. Packets and responses in flight
        are not touched. ``s_req_tready`` is 0 while the host domain or the
-       FIFO is in reset.
+       FIFO is in reset. The host stream restarts at a packet boundary.
    * - ``core_rst_n`` low alone
      - The core and the crossing FIFO are reset: batches, builders,
        packets, tags, counters and the limit. ``s_rsp_ready``,

@@ -333,9 +333,9 @@ during reset. The write side of the crossing FIFO is reset by either
 host-domain view, and the read side by either core-domain view, so either
 reset empties both pointers.
 
-The minimum reset length is 16 ns, which is 16 host cycles and 17 core
-cycles. A reset synchronizer has three stages, so the synchronized reset
-is asserted for at least 13 cycles of each clock, which clears every
+The minimum reset length is given in :doc:`interface` (Clocks and resets). A
+reset synchronizer has three stages, so the synchronized reset is asserted
+for at least 12 cycles of each clock, which clears every
 pipeline (the longest, from the response pins to the result link, is 8
 cycles deep) and overlaps the reset of both FIFO sides.
 
