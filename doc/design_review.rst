@@ -158,12 +158,14 @@ Runs are named by their ``+test=`` argument in the testbench.
      - ``flow-check`` on the placement of run 15
    * - C1
      - ``N_BUILDERS`` stayed at 15 (132,597 cells) although 8 comes nearest
-       the planned size.
+       the requirements' estimate of about 50,000 instances.
      - Medium
      - 8 builders, a change after freeze. Bench, mutants and coverage pass
        at 8, with the worst mix of seven single-element destinations and one
        of 25, and batches with more destinations than builders stay correct.
-       The planned size is now the synthesized count, 123,772 cells.
+       At 8 builders synthesis still misses the estimate and the sign-off
+       setting of 100,000 cells, within the sign-off bar (specification,
+       Sizing).
      - Run 15 (synthesis), ``worstmix``, ``signoff --only
        lock,design,bench,mutants,coverage``; sign-off of run 18 (closed)
    * - C2

@@ -93,7 +93,8 @@ A later change to the RTL needs a reason from a report, a review or a
 failing test, named in its commit. Two such changes followed: the resets
 that the four-state check asked for (commit "Four-state check: reset the
 ingress beat count ..."), and 8 packet builders in place of 15, the count
-nearest the planned size (commit "Eight packet builders in place of 15
+nearest the requirements' estimate of about 50,000 instances (commit
+"Eight packet builders in place of 15
 ..."). The outline is a locked goal (`die_area_um2`) and does not change.
 
 ## Targets and results
@@ -124,7 +125,7 @@ The project checks of run 21 are `make -k checks` on its build.
 | DRC (judged rules), LVS shorts and opens | none | none | none | sign-off drc, lvs |
 | Die area | at most 90,784 um2 | 90,783 um2 | 90,783 um2 | sign-off goals |
 | Power, workload window | none given | 178.3 mW, 110.5 mW in the SRAMs (estimate) | 175.9 mW, 110.5 mW in the SRAMs (estimate) | sign-off power |
-| Instances | 123,772 planned | 123,755 after synthesis | 123,755 after synthesis | sign-off size |
+| Instances | about 50,000 before scan (estimate); 100,000 cells (sign-off setting), 150,000 at most (sign-off bar) | 123,755 after synthesis, a miss of the estimate and the setting | 123,755 after synthesis, a miss of the estimate and the setting | sign-off size |
 | Utilization at floorplan | at most 48% | 42.78% | 42.78% | `make check-util` |
 | SLVT share | at most 28% | 6.33% | 6.70% | `make check-vt` |
 | Grid track shares | M7 25%, M4 to M6 10% | pass | pass | `make check-grid` |
@@ -132,7 +133,10 @@ The project checks of run 21 are `make -k checks` on its build.
 | Scan chains | at most about 800 flops | 40 chains of 645 to 707 | 40 chains, 771 shifts, no wrong bit | `make check-scan` |
 | Hold cells after the tree | a few thousand | 14,825 buffers (run 17's tree) | 6,316 (6,275 HB4xp67) | tree stage, counted in the database |
 
-Run numbers refer to the table in [runs/README.rst](runs/README.rst).
+The instance count misses the requirements' estimate and the sign-off
+setting because the estimate leaves out the wide state that the rate
+needs (specification, Sizing). Run numbers refer to the table in
+[runs/README.rst](runs/README.rst).
 
 ## Building
 
