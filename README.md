@@ -125,7 +125,7 @@ The project checks of run 21 are `make -k checks` on its build.
 | DRC (judged rules), LVS shorts and opens | none | none | none | sign-off drc, lvs |
 | Die area | at most 90,784 um2 | 90,783 um2 | 90,783 um2 | sign-off goals |
 | Power, workload window | none given | 178.3 mW, 110.5 mW in the SRAMs (estimate) | 175.9 mW, 110.5 mW in the SRAMs (estimate) | sign-off power |
-| Instances | about 50,000 before scan (estimate); 100,000 cells (sign-off setting), 150,000 at most (sign-off bar) | 123,755 after synthesis, a miss of the estimate and the setting | 123,755 after synthesis, a miss of the estimate and the setting | sign-off size |
+| Instances | about 50,000 before scan (estimate); 100,000 cells (sign-off setting), 150,000 at most (sign-off bar) | 123,755 after synthesis, a miss of the estimate and the setting, within the bar | 123,755 after synthesis, a miss of the estimate and the setting, within the bar | sign-off size |
 | Utilization at floorplan | at most 48% | 42.78% | 42.78% | `make check-util` |
 | SLVT share | at most 28% | 6.33% | 6.70% | `make check-vt` |
 | Grid track shares | M7 25%, M4 to M6 10% | pass | pass | `make check-grid` |
