@@ -70,6 +70,13 @@ source $::env(FASTROUTE_TCL)
 log_cmd global_route -start_incremental
 step_done "global routes loaded from the guides"
 
+# Repair with margins for what the second route changes
+# Run 25's round repaired to the flow's margins (setup 0, hold 5 ps) with the changed nets
+# estimated; after the second route, sign-off read -9.8 ps of setup at SS and -3.8 ps of hold
+# at FF, about 10 ps lost from each target.
+set ::env(SETUP_SLACK_MARGIN) 12
+set ::env(HOLD_SLACK_MARGIN) 10
+
 set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
