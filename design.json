@@ -66,7 +66,8 @@
       "+test=reset_both",
       "+test=malformed",
       "+test=config",
-      "+test=random"
+      "+test=random",
+      "+test=status_order"
     ]
   },
   "spec": "doc/specification.rst",

@@ -184,7 +184,7 @@ Runs
 ----
 
 Each run is selected with ``+test=NAME`` and simulates 2 to 14 us. On the
-RTL every run takes under 1 s, and all eleven take about 6 s.
+RTL every run takes under 1 s, and all twelve take about 6 s.
 
 .. list-table::
    :header-rows: 1
@@ -296,6 +296,18 @@ RTL every run takes under 1 s, and all eleven take about 6 s.
      - Status words, limit in force per batch, early closes counted, the
        bench's builder rules agree with the reference model
      - Configuration packets, Status line, Grouping
+   * - ``status_order``
+     - An empty two-beat batch followed on the next beat by a status
+       command, at limit 8, and a batch whose two packets are answered
+       before its last beat (two holes) reaches the core, at limit 1, each
+       swept over 10 alignments of the host clock about 91 ps apart. Then
+       16 one-beat batches to two destinations with ``m_pkt_ready`` high
+       and responses held, followed by a status command once the 32nd
+       packet is transferred, and the same burst followed by a clear and a
+       batch of two packets.
+     - The batch's line leaves before the status line at every alignment.
+       Word 2 is exactly 32, and exactly 2 after the clear.
+     - Ordering (a status command), Status line
    * - ``random``
      - Six rounds of random traffic (1 to 18 beats, 0 to 50% holes, up to
        32 destinations), random limits, status commands and ready patterns
@@ -499,3 +511,12 @@ What the bench does not check
   cycles. With 256 tags, the worst mix at 8 builders uses up the tags in
   about 410 core cycles (``tag_lifetime`` in the reference model), so a
   longer round trip stalls any design.
+- The scoreboard leaves every status word but word 8 unchecked after a
+  clear while traffic is outstanding. ``status_order`` checks word 2
+  exactly after its clear, and no run checks the other words there.
+- In ``status_order`` with ``m_pkt_ready`` high, only about 10 of the 16
+  beats of the word 2 burst carry two packet starts, because the batches
+  reach the core about 1.1 core cycles apart. On the RTL before the status
+  path was mended, the count was 3 or 4 short (28 or 29 of 32), so a status
+  path about 4 core cycles longer would let the late count catch up and
+  hide the fault.

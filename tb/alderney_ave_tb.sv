@@ -96,6 +96,8 @@ module alderney_ave_tb;
   localparam int DEST_POOL = 48;
   localparam int DRIVE_DELAY_PS = 100;
   localparam longint HELD_CYCLES = 1000000;
+  localparam int ORDER_PHASES = 10;
+  localparam int ORDER_WAIT_CYCLES = 2000;
 
   // run options
   string test_name = "";
@@ -622,6 +624,12 @@ module alderney_ave_tb;
 
     status_expect status_queue[$];
     int status_lines = 0;
+
+    // order of taken lines, and the words of the last status line
+    longint lines_taken = 0;
+    longint b_done_line[MAX_BATCHES];
+    longint status_taken_line = 0;
+    logic [31:0] status_seen[16];
 
     function longint counter_now(int word);
       case (word)
@@ -1276,6 +1284,7 @@ module alderney_ave_tb;
     endfunction
 
     function void result_line();
+      lines_taken++;
       if (m_res_kind == KIND_STATUS) begin
         if (result_open >= 0)
           fail("status line between the lines of a batch");
@@ -1312,6 +1321,7 @@ module alderney_ave_tb;
           if (b_lines[batch] < b_lines_low[batch] || b_lines[batch] > b_lines_high[batch])
             fail($sformatf("batch %0d returned %0d lines, expected %0d to %0d", batch, b_lines[batch], b_lines_low[batch], b_lines_high[batch]));
           b_state[batch] = BATCH_DONE;
+          b_done_line[batch] = lines_taken;
           done_batches++;
           done_early += b_early[batch];
           if (b_kind[batch] == KIND_CUT)
@@ -1344,6 +1354,8 @@ module alderney_ave_tb;
         return;
       end
       s = status_queue.pop_front();
+      status_taken_line = lines_taken;
+      status_seen = word;
       if (m_res_tag != s.tag)
         fail($sformatf("status line tag %h, expected %h", m_res_tag, s.tag));
       foreach (s.must_be_done[i])
@@ -2209,6 +2221,149 @@ module alderney_ave_tb;
       end
     endtask
 
+    // status line order and packet count at the ports
+
+    int aligned_phase_ps = 0;
+
+    // Stop at a falling host edge so that a beat queued now is presented at
+    // the next rising edge and taken at the one after, which comes phase_ps
+    // to phase_ps + 91 ps after a core edge. The host edge slips 91 ps
+    // against the core clock each cycle, so eleven cycles reach any window.
+    task align_host(int phase_ps);
+      int period_ps = core_low_ps + core_high_ps;
+      for (int waited = 0; waited < 40; waited++) begin
+        @(negedge host_clk);
+        aligned_phase_ps = int'((longint'($realtime * 1000.0) + 1500 - core_low_ps) % period_ps);
+        if ((aligned_phase_ps - phase_ps + period_ps) % period_ps <= 91)
+          return;
+      end
+      $display("status_order: no host edge within 91 ps of phase %0d ps, taking %0d ps", phase_ps, aligned_phase_ps);
+    endtask
+
+    // A batch that completes as it ends, then a status command on the next
+    // beat. Without answered both elements are holes; with it, beat 0 sends
+    // two packets at limit 1 and both responses are in before beat 1.
+    task status_after_close(int phase_ps, bit answered);
+      int batch = new_batch(2);
+      int status_before = status_lines;
+      int close_phase_ps;
+      string kind = "empty";
+      string label;
+
+      if (answered) begin
+        kind = "answered";
+        set_element(batch, 0, dest_pool[0], rand64()[1:0]);
+        set_element(batch, 1, dest_pool[1], rand64()[1:0]);
+        queue_beats(batch, 0, 0);
+        for (int waited = 0; b_returned_count[batch] < 2 && waited < ORDER_WAIT_CYCLES; waited++)
+          @(posedge core_clk);
+        if (b_returned_count[batch] < 2)
+          fail($sformatf("status_order: batch %0d has %0d of 2 responses after %0d cycles", batch, b_returned_count[batch],
+                         ORDER_WAIT_CYCLES));
+        align_host(phase_ps);
+        close_phase_ps = aligned_phase_ps;
+        queue_beats(batch, 1, 1);
+      end else begin
+        align_host(phase_ps);
+        close_phase_ps = (aligned_phase_ps + 1000) % (core_low_ps + core_high_ps);
+        queue_batch(batch);
+      end
+      queue_command(CMD_STATUS);
+      wait_quiet();
+
+      label = $sformatf("limit %0d, %s batch %0d, last beat taken %0d ps after a core edge", b_limit[batch], kind, batch,
+                        close_phase_ps);
+      if (status_lines == status_before)
+        fail($sformatf("status_order: %s: no status line", label));
+      else if (b_state[batch] != BATCH_DONE)
+        fail($sformatf("status_order: %s: batch never returned its line", label));
+      else if (b_done_line[batch] > status_taken_line)
+        fail($sformatf("status_order: %s: status line left first, though the batch was complete when the command reached the core",
+                       label));
+      else
+        $display("status_order: %s: batch line, then status line", label);
+    endtask
+
+    // One-beat batches with elements 0 and 1 to two destinations, so that
+    // both packets of a batch close together and can start on one beat.
+    // Responses stay held until release_responses.
+    task paired_starts(int batches, logic [15:0] first, logic [15:0] second);
+      longint target = sent_packets + 2 * batches;
+      int double_beats = 0;
+      int waited = 0;
+
+      response_gap_percent = 100;
+      for (int i = 0; i < batches; i++) begin
+        int batch = new_batch(1);
+        set_element(batch, 0, first, rand64()[1:0]);
+        set_element(batch, 1, second, rand64()[1:0]);
+        queue_batch(batch);
+      end
+      while (sent_packets < target && waited < ORDER_WAIT_CYCLES) begin
+        @(posedge core_clk);
+        waited++;
+        if (m_pkt_valid && m_pkt_ready && m_pkt_start == 2'b11)
+          double_beats++;
+      end
+      if (sent_packets < target)
+        fail($sformatf("status_order: %0d of %0d packets transferred after %0d cycles", 2 * batches - (target - sent_packets),
+                       2 * batches, ORDER_WAIT_CYCLES));
+      $display("status_order: %0d packets transferred, %0d beats started two", 2 * batches, double_beats);
+      if (batches > 1 && double_beats == 0)
+        fail("bench: no packet beat started two packets");
+    endtask
+
+    task release_responses();
+      response_gap_percent = 0;
+      for (int t = 0; t < TAGS; t++)
+        if (tag_responding[t] && tag_due[t] > core_cycle)
+          tag_due[t] = core_cycle;
+      wait_quiet();
+    endtask
+
+    task check_packet_word(longint expected, string when, string rule);
+      if (longint'(status_seen[2]) != expected)
+        fail($sformatf("status_order: status word 2 is %0d %s, expected %0d (%s)", status_seen[2], when, expected, rule));
+      else
+        $display("status_order: status word 2 is %0d %s", status_seen[2], when);
+    endtask
+
+    task run_status_order();
+      round_trip_low = 20;
+      round_trip_high = 40;
+
+      // empty batch closing one beat ahead of the command
+      for (int p = 0; p < ORDER_PHASES; p++)
+        status_after_close(p * (core_low_ps + core_high_ps) / ORDER_PHASES, 0);
+
+      // batch completed by its responses, closing one beat ahead of the command
+      set_limit(1);
+      for (int p = 0; p < ORDER_PHASES; p++)
+        status_after_close(p * (core_low_ps + core_high_ps) / ORDER_PHASES, 1);
+      set_limit(8);
+
+      // status straight after the last of 32 packet starts
+      quiet_status(1);
+      paired_starts(16, dest_pool[2], dest_pool[3]);
+      read_status();
+      check_packet_word(32, "after 32 packet starts", "a packet counts when the beat that starts it is transferred");
+      release_responses();
+
+      // clear straight after 32 packet starts, then two more
+      quiet_status(1);
+      paired_starts(16, dest_pool[2], dest_pool[3]);
+      queue_command(CMD_CLEAR);
+      wait_sent();
+      core_wait(100);
+      paired_starts(1, dest_pool[4], dest_pool[5]);
+      core_wait(50);
+      read_status();
+      check_packet_word(2, "after a clear that followed 32 packet starts, and 2 starts after the clear",
+                        "the counters count from the clear");
+      release_responses();
+      quiet_status(1);
+    endtask
+
     // main sequence
 
     task main();
@@ -2291,6 +2446,7 @@ module alderney_ave_tb;
         "malformed": run_malformed();
         "config": run_config();
         "random": run_random();
+        "status_order": run_status_order();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
