@@ -202,7 +202,6 @@ step_done "global route of the changed nets done"
 # Detailed routing again, in this session. A pin next to a new cell can lose its access
 # points while its net keeps its old wire, and the router then stops with DRT-1231: remove
 # that net's wire and route again, three times at most.
-remove_extraction
 for {set attempt 1} {1} {incr attempt} {
     puts "eco: detailed route, attempt $attempt"
     set route_log ""
@@ -230,7 +229,6 @@ step_done "detailed route after the ECO done, $violations routing violations"
 extract_routed after
 step_done "routed layout extracted"
 report_figures after $violations
-remove_extraction
 puts "eco: [llength $added] cells added, [llength $resized] resized, $moved moved, $removed removed,\
     [dict size $rerouted] nets routed again, $violations routing violations left"
 step_done "figures after reported"

@@ -7,18 +7,27 @@ proc step_done {message} {
 }
 
 # Extract the routed layout and load the parasitics at every corner
+# Extract in a session of its own, on a copy of the layout. In this session extract_parasitics
+# rewrites the wires of every net (odb::orderWires) and drops the router's patch shapes, so V1
+# lost its M2 end-cap over the whole die: run 25's ECO round left 42,502 V1.M2.EN.2 markers at
+# sign-off, and a small test design showed the same from the extraction alone.
 proc extract_routed {name} {
-    if {![info exists ::process_corner_defined]} {
-        define_process_corner -ext_model_index 0 X
-        set ::process_corner_defined 1
-    }
+    set odb [file join $::env(OBJECTS_DIR) eco_$name.odb]
     set spef [file join $::env(OBJECTS_DIR) eco_$name.spef]
-    log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-    log_cmd write_spef $spef
+    set script [file join $::env(OBJECTS_DIR) eco_$name.tcl]
+    log_cmd write_db $odb
+    set channel [open $script w]
+    puts $channel [list read_db $odb]
+    puts $channel "define_process_corner -ext_model_index 0 X"
+    puts $channel [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
+    puts $channel [list write_spef $spef]
+    close $channel
+    exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit $script \
+        >@ stdout 2>@ stderr
     foreach corner $::env(CORNERS) {
         log_cmd read_spef -corner $corner $spef
     }
-    file delete $spef
+    file delete $odb $spef $script
 }
 
 # Read the constraints with propagated clocks and the scan hops
@@ -44,11 +53,4 @@ proc report_figures {when {routing_violations ""}} {
     report_checks -path_delay max -format end -group_path_count 3
     report_checks -path_delay min -format end -group_path_count 3
     report_check_types -max_slew -max_capacitance
-}
-
-# The extraction leaves its RC network on every net, which write_db would keep
-proc remove_extraction {} {
-    foreach net [[ord::get_db_block] getNets] {
-        $net destroyParasitics
-    }
 }
