@@ -90,12 +90,14 @@ The outline that the 48% utilization of the first synthesis gave at 4:1
 | Core | 2.160, 2.160 | 594.000, 150.120 | 591.84 by 147.96 |
 
 A later change to the RTL needs a reason from a report, a review or a
-failing test, named in its commit. Two such changes followed: the resets
-that the four-state check asked for (commit "Four-state check: reset the
-ingress beat count ..."), and 8 packet builders in place of 15, the count
-nearest the requirements' estimate of about 50,000 instances (commit
-"Eight packet builders in place of 15
-..."). The outline is a locked goal (`die_area_um2`) and does not change.
+failing test, named in its commit. Three such changes followed: the
+resets that the four-state check asked for (commit "Four-state check:
+reset the ingress beat count ..."), 8 packet builders in place of 15, the
+count nearest the requirements' estimate of about 50,000 instances
+(commit "Eight packet builders in place of 15 ..."), and the status path
+mend that the bench's `status_order` run fails without (commit "Status
+path: the status line waits for closes under check ..."). The outline is
+a locked goal (`die_area_um2`) and does not change.
 
 ## Targets and results
 
