@@ -183,8 +183,10 @@ Checks
 Runs
 ----
 
-Each run is selected with ``+test=NAME`` and simulates 2 to 14 us. On the
-RTL every run takes under 1 s, and all twelve take about 6 s.
+Each run is selected with ``+test=NAME`` and simulates 2 to 14 us, except
+``config``, which simulates 68 us. On the RTL each of the other runs takes
+about 1 s or less, and ``config`` takes 4 to 6 s. The twelve took 13.5 s of
+processor time together in the sign-off command of the mutant check below.
 
 .. list-table::
    :header-rows: 1
@@ -292,9 +294,12 @@ RTL every run takes under 1 s, and all twelve take about 6 s.
        and from odd elements, with single-element batches in between that
        move the closes through the flush queue), batches with more
        destinations than builders, and the 40 grouping cases of the
-       reference model
+       reference model. Last, after a clear, 65,600 responses with tags
+       that are not outstanding, back to back with no batch in the engine.
      - Status words, limit in force per batch, early closes counted, the
-       bench's builder rules agree with the reference model
+       bench's builder rules agree with the reference model. After the
+       strays every status word is exact, and word 4 is 65,600, past the
+       carry from byte 1 into byte 2.
      - Configuration packets, Status line, Grouping
    * - ``status_order``
      - An empty two-beat batch followed on the next beat by a status
@@ -363,18 +368,19 @@ end of ``banks`` keep responses waiting in the response capture. The
 sparse batches of ``malformed`` make the line count differ from the
 element count, and its strays among held packets are dropped beside
 outstanding tags of their group. The ladder of ``config`` fills every
-builder to the limit from both element sides. The pair batches of
+builder to the limit from both element sides, and its strays carry status
+word 4 into byte 2 of its counter. The pair batches of
 ``worstmix`` load the response link as the worst mix did at 15 builders.
 At 8 builders a full batch makes at most 11 packets in 17.6 core cycles,
 which leaves a slow response capture unseen.
 
-The mutant check catches 29 of 30 mutants over all modules and 17 of 20 in
+The mutant check catches 28 of 30 mutants over all modules and 17 of 20 in
 control logic, at 8 builders. The counts are the sign-off command's own
 draw, from this command:
 
 .. code-block:: sh
 
-   signoff run signoff/alderney_ave.toml --only lock,design,bench,mutants,coverage -j 4 --out build/m1
+   signoff run signoff/alderney_ave.toml --only lock,design,bench,coverage,mutants -j 2
 
 .. list-table::
    :header-rows: 1
@@ -383,17 +389,18 @@ draw, from this command:
      - Previous bench
      - This bench
    * - All modules
-     - 29 of 30
-     - 29 of 30
+     - 28 of 30
+     - 28 of 30
    * - Control logic
      - 16 of 20
      - 17 of 20
 
 Two further draws are set aside by the command because they change only a
-RAM's idle pins or scan mode. The previous bench left five survivors at 8
-builders, two more than at 15. One of the two new ones is now caught, and
-four stay for the reasons below. The table also keeps the mutants that
-earlier benches left and that are now caught.
+RAM's idle pins or scan mode. Since the low byte of each status counter
+adds a step of up to 2, the draw holds two mutants in the carry of the
+counters, and the previous bench left both. One is now caught, and five
+survivors stay for the reasons below. The table also keeps the mutants
+that earlier benches left and that are now caught.
 
 .. list-table::
    :header-rows: 1
@@ -487,10 +494,29 @@ earlier benches left and that are now caught.
        lanes below the count. With the mutant in place the runs make 818
        mutated writes and 76 closes at 8 elements after one, and every
        run prints the same lines as on the design.
+   * - ``u_config.byte_ones[2]`` stuck at 1 where a byte flag holds
+       (``byte_carry ? byte_value == 8'hfe : byte_ones[w][b]``)
+     - Stays. Bit 2 of the flags is the flag of byte 2 of word 0, as the
+       mutated netlist shows. It is set from the cycle after a reset or
+       clear, so the carry out of byte 1 also adds 1 to byte 3. Word 0
+       counts batch starts, and the first wrong count is at 65,536, where
+       the word reads 16,842,752. The engine takes about 5 core cycles for
+       each batch, even for an empty one-beat batch. A trial with 65,600 of
+       them at the end of ``config`` caught the mutant, but simulated
+       308 us and took 21 s on the RTL, longer than the other eleven runs
+       together, so the bench does not keep it. The RTL's assertion that
+       each flag matches its byte fails at once for this mutant in an RTL
+       simulation, but the mutant check reads the RTL without assertions.
+   * - ``byte_carry & byte_ones[w][c]`` stuck at 0 in the increment of a
+       byte (``byte_value + 8'(byte_carry)``)
+     - Caught by ``test=config``. The mutated AND is the carry into byte 2
+       of word 4, as the mutated netlist shows, and only the increment
+       loses it. The flag still sees the carry. Word 4 then wraps from
+       65,535 to 0. After the 65,600 strays at the end of ``config``, it
+       reads 64 instead of 65,600.
 
-Every line and branch of the RTL is reached by the runs (1432 lines and 491
-branches with ``--only lock,design,bench,coverage``), so no coverage
-exclusion is needed.
+Every line and branch of the RTL is reached by the runs (1437 lines and 495
+branches, from the command above), so no coverage exclusion is needed.
 
 What the bench does not check
 -----------------------------
@@ -511,6 +537,12 @@ What the bench does not check
   cycles. With 256 tags, the worst mix at 8 builders uses up the tags in
   about 410 core cycles (``tag_lifetime`` in the reference model), so a
   longer round trip stalls any design.
+- Word 4 is the only status counter that any run carries past 65,535, so
+  the carry into byte 2 of the others is not seen. Words 0, 1 and 7 would
+  need 65,536 batches, and the engine takes about 5 core cycles for each,
+  even for an empty one-beat batch. Words 2 and 3 would need as many
+  packets and responses. No run carries a counter into byte 3, which takes
+  16,777,216 events.
 - The scoreboard leaves every status word but word 8 unchecked after a
   clear while traffic is outstanding. ``status_order`` checks word 2
   exactly after its clear, and no run checks the other words there.

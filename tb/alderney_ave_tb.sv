@@ -98,6 +98,7 @@ module alderney_ave_tb;
   localparam longint HELD_CYCLES = 1000000;
   localparam int ORDER_PHASES = 10;
   localparam int ORDER_WAIT_CYCLES = 2000;
+  localparam int CARRY_STRAYS = 65600;
 
   // run options
   string test_name = "";
@@ -367,7 +368,7 @@ module alderney_ave_tb;
 
     bit response_busy = 0;
     int response_tag = 0;
-    bit stray_wanted = 0;
+    int strays_wanted = 0;
     bit stray_busy = 0;
     bit stray_among = 0;
     int stray_nibble = -1;
@@ -670,7 +671,7 @@ module alderney_ave_tb;
 
     // batches left open by a host reset are settled by the test afterwards
     function bit quiet();
-      if (host_queue.size() != 0 || s_req_tvalid || status_queue.size() != 0 || stray_busy || stray_wanted)
+      if (host_queue.size() != 0 || s_req_tvalid || status_queue.size() != 0 || stray_busy || strays_wanted)
         return 0;
       for (int t = 0; t < TAGS; t++)
         if (tag_busy[t])
@@ -772,7 +773,7 @@ module alderney_ave_tb;
 
     // quiet apart from the configuration packet now being accepted
     function bit quiet_except_stream();
-      if (unresolved != 0 || stray_busy || stray_wanted)
+      if (unresolved != 0 || stray_busy || strays_wanted)
         return 0;
       for (int t = 0; t < TAGS; t++)
         if (tag_busy[t])
@@ -858,7 +859,7 @@ module alderney_ave_tb;
       // present the next beat, with gaps where the run asks for them
       if (host_rst_n == 1'b0 && host_low_cycles <= RESET_GRACE)
         host_drive = 0;
-      else if (!host_drive && !stray_wanted && !stray_busy && host_queue.size() != 0 && !chance(host_gap_percent)) begin
+      else if (!host_drive && !strays_wanted && !stray_busy && host_queue.size() != 0 && !chance(host_gap_percent)) begin
         host_beat = host_queue.pop_front();
         host_drive = 1;
       end
@@ -1117,14 +1118,14 @@ module alderney_ave_tb;
 
     function void choose_response();
       int due[$];
-      if (stray_wanted && !m_pkt_valid && (idle_batches() || (stray_among && packets_all_sent()))) begin
+      if (strays_wanted && !m_pkt_valid && (idle_batches() || (stray_among && packets_all_sent()))) begin
         int tag = stray_tag();
         if (tag < 0) begin
           fail($sformatf("bench: no group holds an outstanding tag with low nibble %0d", stray_nibble));
-          stray_wanted = 0;
+          strays_wanted = 0;
           return;
         end
-        stray_wanted = 0;
+        strays_wanted--;
         stray_busy = 1;
         response_tag = tag;
         response_busy = 1;
@@ -1561,7 +1562,7 @@ module alderney_ave_tb;
       packet_left = 0;
       response_busy = 0;
       stray_busy = 0;
-      stray_wanted = 0;
+      strays_wanted = 0;
       last_packet_batch = -1;
       stream_limit = DEFAULT_LIMIT;
       counts_fuzzy = 0;
@@ -1589,7 +1590,7 @@ module alderney_ave_tb;
         core_rst_n = 1'b0;
       #(length_ns / 2.0 * 1ns);
       if (core)
-        stray_wanted = stray;
+        strays_wanted = stray;
       mixed_traffic(batches_after, 10, 8);
       #(length_ns / 2.0 * 1ns);
       if (core)
@@ -2020,7 +2021,7 @@ module alderney_ave_tb;
       // responses with tags that are not outstanding, between batches
       for (int i = 0; i < 6; i++) begin
         mixed_traffic(3, 10, 16);
-        stray_wanted = 1;
+        strays_wanted = 1;
         wait_quiet();
       end
       quiet_status();
@@ -2036,12 +2037,12 @@ module alderney_ave_tb;
         int waited = 0;
         stray_nibble = n;
         stray_among = 1;
-        stray_wanted = 1;
-        while ((stray_wanted || stray_busy) && waited < 5000) begin
+        strays_wanted = 1;
+        while ((strays_wanted || stray_busy) && waited < 5000) begin
           @(posedge core_clk);
           waited++;
         end
-        if (stray_wanted || stray_busy)
+        if (strays_wanted || stray_busy)
           fail($sformatf("bench: stray response for nibble %0d not taken", n));
       end
       stray_nibble = -1;
@@ -2183,6 +2184,32 @@ module alderney_ave_tb;
       wait_quiet();
       set_limit(8);
       quiet_status();
+
+      carry_strays(CARRY_STRAYS);
+    endtask
+
+    // stray responses back to back, carrying word 4 from byte 1 into byte 2
+    task carry_strays(int strays);
+      longint want[10];
+
+      quiet_status(1);
+      strays_wanted = strays;
+      for (int step = 1; strays_wanted != 0 && step <= 2 * strays / 1024; step++) begin
+        core_wait(1024);
+        if (step % 16 == 0)
+          $display("config: %0d of %0d stray responses sent", strays - strays_wanted, strays);
+      end
+      if (strays_wanted != 0)
+        fail($sformatf("config: %0d of %0d stray responses not sent", strays_wanted, strays));
+      quiet_status();
+
+      // exact counts since the clear
+      want = '{0, 0, 0, 0, strays, 0, 0, 0, 1, 0};
+      for (int w = 0; w < 10; w++)
+        if (longint'(status_seen[w]) != want[w])
+          fail($sformatf("config: status word %0d is %0d after %0d stray responses, expected %0d", w, status_seen[w],
+                         strays, want[w]));
+      $display("config: status word 4 is %0d after %0d stray responses", status_seen[4], strays);
     endtask
 
     function void expect_batch_check(int batch, int beats);
@@ -2214,7 +2241,7 @@ module alderney_ave_tb;
           if (chance(10))
             queue_command(chance(50) ? CMD_STATUS : CMD_SET_LIMIT | (urange(0, 15) << 8));
           if (chance(5))
-            stray_wanted = 1;
+            strays_wanted = 1;
         end
         wait_quiet(60000);
         quiet_status(chance(50));
