@@ -10,10 +10,10 @@ FLOW_REPAIR ?= 1
 FLOW_QUICK_PLACE ?= 0
 # ECO round inside the detailed routing session (flow/scripts/eco_drt.tcl): repair on the
 # extracted layout, then detailed routing again of the changed nets; 0 leaves the layout as
-# first routed. On by default since run 23's routed layout read 36 ps worse in hold (a scan hop
-# into a gated leaf, same figure in the flow's constraints on its final parasitics) and 483 slew
-# misses that repair before routing had not seen.
-FLOW_ECO ?= 1
+# first routed. Off by default: in run 26 the round's incremental global route ended the
+# session with signal 11 in the detailed router's pin access, after 53 cells had been removed,
+# and run 26's layout is the first route. Run 25 ran the round to its end (commit de00387).
+FLOW_ECO ?= 0
 
 FLOW_WORK := $(CURDIR)/build/alderney_ave
 FLOW_TECH := $(CURDIR)/build/tech/asap7_m7

@@ -162,23 +162,27 @@ as signed off.
 | `make checks` | The project's own checks on the built database |
 | `make ci` | What continuous integration runs |
 
-The detailed routing stage ends with one ECO round inside its session
-(`flow/scripts/eco_drt.tcl`, sourced by the flow after detailed routing has
-converged; `FLOW_ECO=0` leaves it out). It keeps the layout as first routed
-(`5_2_route_before_eco.odb`), extracts it, reads the flow constraints with
-the tree's clocks, and repairs slew, capacitance, setup and hold, with
-Steiner estimates on the nets it changes and the extracted parasitics on
-every other net. Hold cells then go in front of any data pin still short
-(`flow/scripts/hold_mend.tcl`, also run before global routing). Only the
-added and resized cells are legalized; the wires of every net whose pins
-changed or moved are removed, the incremental global router routes those
-nets, and the detailed router runs again in the same session. The log
-(`5_2_route.log`, lines starting with `eco:`) gives the worst slacks, slew
-misses and routing violations before and after. The detailed router's
-second call routes every net again, so the round costs about one more
-detailed route. It is on by default since run 23's routed layout missed
-hold by 36 ps on a scan hop that the flow's own constraints also show on
-the final parasitics (runs/run23_eco.rst).
+With `FLOW_ECO=1` the detailed routing stage ends with one ECO round
+inside its session (`flow/scripts/eco_drt.tcl`, sourced by the flow after
+detailed routing has converged). It keeps the layout as first routed
+(`5_2_route_before_eco.odb`), extracts it in a child OpenROAD session on a
+copy of the database, reads the flow constraints with the tree's clocks,
+and repairs slew, capacitance, setup (12 ps margin) and hold (10 ps
+margin), with Steiner estimates on the nets it changes and the extracted
+parasitics on every other net. Hold cells then go in front of any data pin
+still short (`flow/scripts/hold_mend.tcl`, also run before global
+routing). Only the added and resized cells are legalized; the wires of
+every net whose pins changed or moved are removed, the incremental global
+router routes those nets, and the detailed router runs again in the same
+session. The log (`5_2_route.log`, lines starting with `eco:`) gives the
+worst slacks, slew misses and routing violations before and after.
+
+The round is off by default. In run 26 its incremental global route ended
+the session with signal 11 in the detailed router's pin access, after
+repair had removed 53 cells, so run 26's layout is the first route
+(runs/run26_status.rst). The round last ran to its end at commit de00387
+(run 25), where it still extracted inside the routing session and so left
+the V1 enclosure markers of that run.
 
 The test command is `make ci`. It runs the function checks of `signoff`
 (lock, design, bench, mutants, coverage), the reference model and the
