@@ -77,6 +77,13 @@ step_done "global routes loaded from the guides"
 set ::env(SETUP_SLACK_MARGIN) 12
 set ::env(HOLD_SLACK_MARGIN) 10
 
+# Keep every buffer in setup repair
+# The detailed router keeps its pin access data after the first route and updates it for the
+# cells that repair adds. After a buffer had been removed, that update read freed objects and
+# the session ended with signal 11 (run 26, 53 cells removed; the same on a small test design
+# with 5 buffers removed and hold cells added, and no stop without the removal).
+set ::env(SKIP_BUFFER_REMOVAL) 1
+
 set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

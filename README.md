@@ -180,7 +180,9 @@ worst slacks, slew misses and routing violations before and after.
 The round is off by default. In run 26 its incremental global route ended
 the session with signal 11 in the detailed router's pin access, after
 repair had removed 53 cells, so run 26's layout is the first route
-(runs/run26_status.rst). The round last ran to its end at commit de00387
+(runs/run26_status.rst). Setup repair in the round now keeps every buffer,
+which avoided the same stop on a small test design; the round has not run
+on this block since. The round last ran to its end at commit de00387
 (run 25), where it still extracted inside the routing session and so left
 the V1 enclosure markers of that run.
 
