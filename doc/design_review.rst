@@ -209,10 +209,12 @@ Runs are named by their ``+test=`` argument in the testbench.
        registers on a leaf of 16 spread over 47 um. Its tree stage's hold
        repair stopped early on the scan_in port buffers' don't-touch mark
        (RSZ-3009), and the final netlist holds 6,030 HB4xp67 and 78 BUFx2
-       hold cells. The finding stays open on the hold cell count and the
-       clock pin slew.
-     - Tree stage of runs 15, 17, 21, 23 and 25; sign-off clocks check of
-       runs 18, 21 and 25 (open)
+       hold cells. Run 26's tree stage clears that mark around hold repair,
+       which then runs to its end (-146.9 to -10.9 ps, 7,236 HB4xp67
+       cells). The finding stays open on the hold cell count and the clock
+       pin slew (3 pins at 86 to 89 ps at TT in run 26, flow's extraction).
+     - Tree stage of runs 15, 17, 21, 23, 25 and 26; sign-off clocks check
+       of runs 18, 21, 25 and 26 (open)
    * - C5
      - Detailed routing stopped after iteration 1 by setting.
      - High
@@ -246,9 +248,17 @@ Runs are named by their ``+test=`` argument in the testbench.
        run 25, but the second route's wires break V1.M2.EN.2 (42,502 markers
        in the windows drawn) and leave 21 M2 stubs that the GDS loses, so the
        round costs the layout its DRC and LVS (runs/run25_eco.rst). The
+       cause is the round's extraction inside the routing session, which
+       rewrites every net's wires and drops the router's patch shapes, as a
+       small test design showed; the round now extracts in a child session.
+       In run 26 the round's incremental global route stopped the session
+       with signal 11 after repair had removed 53 buffers, so the round is
+       off by default, setup repair in it keeps every buffer, and run 26's
+       layout is the first route, with 122 slew misses and setup at
+       -35.3 ps at SS (flow's extraction) (runs/run26_status.rst). The
        finding stays open until a round on routed wires leaves no miss.
-     - Tree stage of run 15; sign-off of runs 18, 21 and 25; ECO of runs
-       19, 22, 24 and 25 (open)
+     - Tree stage of run 15; sign-off of runs 18, 21, 25 and 26; ECO of
+       runs 19, 22, 24, 25 and 26 (open)
    * - C7
      - Drop of 6.96% and 6.69% against 3%, hottest below the lowest feed row
        and at an SRAM.

@@ -269,6 +269,16 @@ estimates. A dash means the stage did not produce the figure.
      - 0 (detailed routing, both passes); sign-off DRC 42,551 markers
      - -
      - :doc:`run25_eco`
+   * - 26
+     - 2026-12-25
+     - Routed (first route; the ECO round stopped with signal 11) and finished; whole sign-off run
+     - -40.7 (sign-off, routed and extracted)
+     - -0.63 (same)
+     - -21.8 (same, shift at FF)
+     - 0 (global routing)
+     - 0 (detailed routing); sign-off DRC and LVS pass
+     - -
+     - :doc:`run26_status`
 
 Run 3 has 131,735 cells after synthesis, run 6 131,359, run 8 131,641
 and run 9 132,597, all in a core of 591.8 by 148.0 um (die 596.2 by 152.3 um). The
@@ -309,3 +319,9 @@ later commits with ``git pull`` (runs/run25_eco.rst says which stage ran at
 which commit). Its figures are those of the sign-off checks that had ended
 at hand-in. The DRC figure is the judged markers in the 192 windows that
 sign-off drew.
+
+Run 26 is the layout of the status path mend, from a clean clone with an
+empty build folder. Its detailed routing stage stopped in the ECO round, so
+its layout is the stage's first route, finished with ``FLOW_ECO=0``
+(runs/run26_status.rst says how). Its figures are the whole sign-off
+run's.

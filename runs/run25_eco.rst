@@ -181,7 +181,10 @@ without extension. The first route of run 25, kept as
 warning each, so only the lower layers of that GDS are complete): on the
 same clip the deck finds 2 V1.M2.EN.2 markers there, and KLayout gave no
 short-segment warning. So the markers and the lost stubs come with the ECO
-round's second detailed route.
+round. Their cause, found after this run, is the round's extraction inside
+the routing session, which rewrites every net's wires and drops the
+router's patch shapes; the first route was written before it
+(runs/run26_status.rst).
 
 The VSS solve of sign-off's ir check (``build/signoff/alderney_ave/ir/VSS.log``,
 finished at 05:24 UTC) reads a worst drop of 29.7 mV, 4.24% against the 3%

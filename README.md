@@ -8,63 +8,51 @@ engine, and returns the old values of each batch to the DMA write engine as
 512-bit result lines. It is one flat level, `alderney_ave`, built on ASAP7
 with a seven-layer metal stack (M1 to M7) at 1.1 GHz, with 17 SRAM macros.
 
-![Routed layout of run 25](runs/img/run25_final_all.jpg)
+![Routed layout of run 26](runs/img/run26_final_all.jpg)
 
 ## Status
 
 The block is not signed off. Release 1.0 (commit fd8e04b, run 18) stays
-the release. The latest build is run 25: `make signoff
-SIGNOFF_FLAGS=--record FLOW_THREADS=12 SIGNOFF_THREADS=12` in a clean clone,
-every stage on the inputs of commit de00387, continued in the same clone
-after commits that changed later stages only (runs/run25_eco.rst). It is
-the first build with the ECO round on routed wires. Its sign-off run had
-not ended at hand-in (clocks, routing, ir, the exception audits and the
-rest were still going), so its verdict line and runs/signoff.csv are not
-yet written. It cannot end in SIGNOFF PASS or OPEN: drc and lvs failed on
-wires of the ECO round's second detailed route, which the run's pending
-list did not hold, and the VSS solve of its ir check reads 4.24%. The
-latest whole sign-off run stays run 21 (runs/run20_hold.rst). Run 25's
-figures so far, beside run 23's (the partial sign-off of commit cafc818,
-without the ECO round):
+the release. The latest build is run 26, the layout of the status path
+mend, built in a clean clone with `make flow-grt FLOW_THREADS=12` at
+commit 3c635f1, `make flow-gds FLOW_THREADS=12` at ff462a3, and `make
+signoff FLOW_ECO=0 SIGNOFF_FLAGS=--record FLOW_THREADS=12
+SIGNOFF_THREADS=14` (runs/run26_status.rst). Its ECO round stopped the
+detailed routing session with signal 11, so its layout is the first
+detailed route, which is what the stage gives with `FLOW_ECO=0`, now the
+default. Its sign-off run had not ended at hand-in: clocks, routing, ir,
+power, the timing audits and the rest were still going, so its verdict
+line and runs/signoff.csv are not yet written. The checks that had ended
+found only misses on the pending list: slack and electrical are open,
+and drc and lvs pass.
 
-| Miss | Limit | Run 23 (cafc818, partial) | Run 25 (de00387) | Cause |
+| Miss | Limit | Run 25 (de00387, with the ECO round, partial) | Run 26 (sign-off, partial) | Cause |
 | --- | --- | --- | --- | --- |
-| Setup at SS | no violation | -29.4 ps, 58 endpoints (0.41 ns) | -9.8 ps, 1 endpoint (`u_sorter.head_select[1]` to `bank_wr_data[54]`) | The ECO round repairs on estimates for the nets it changes, and the router's second pass routes every net again |
-| Hold, func (FF) | no violation | -16.4 ps, 136 endpoints | -1.6 ps, 8 endpoints (6 ps in all) | Same |
-| Hold, shift (FF) | no violation | -36.2 ps | -3.8 ps, 11 endpoints (12 ps in all) | Same |
-| Clock pin slew | at most 60 ps at TT | not reported | not reported by sign-off at hand-in; 7 pins near 94 ps read on the final database with the flow's extraction | A leaf of 16 registers spread over 47 um (return banks 3 and 5), under the 50 um at which the leaf step moves a sink |
-| DRC (judged rules) | none | not reported | V1.M2.EN.2 (V1 enclosure by M2) 42,502 markers in the 192 windows drawn, M2.S.6 32, M3.S.6 13, V1.S.3 3, M2.S.2 1 | Wires of the ECO round's second detailed route: on a 15 by 15 um clip the deck finds 637 V1.M2.EN.2 markers, against 2 on run 25's first route and 6 on run 23's layout |
-| LVS, GDS against database | every wire in the GDS | pass | 21 M2 wires of the database missing from the GDS | Stubs of a few nm with no end extension from the same route (KLayout warned of 28 when streaming; run 23 none) |
-| Static drop, VSS | 3% | 2.58% (patched copy) | 4.24% (29.7 mV at x = 406 um on the bottom row) | Current of the `s_rsp_` capture logic and its hold cells on the bottom row, which has a VDD strap of its own and no VSS one |
-| Slew, port buffers, supply pins | see the targets | 483 slew misses, `scan_in[8]`, 80 pins | pass (electrical 13 of 13, grid 7 of 7) | The slew margin, the stitch's port buffers and the supply ties |
+| Setup at SS | no violation | -9.8 ps, 1 endpoint | -40.7 ps, 45 endpoints (0.63 ns), `s_rsp_data[451]` to `u_scatter.stage_data[451]` | No repair on routed wires: the first route as it stands |
+| Hold, func | no violation | -1.6 ps at FF, 8 endpoints | -16.1 ps at FF (71 endpoints, SRAM `addr_in` of request bank 1), -0.5 ps at TT | Same |
+| Hold, shift | no violation | -3.8 ps at FF, 11 endpoints | -21.8 ps at FF (137 endpoints, scan hops between batch table slots), -12.9 ps at TT, -7.8 ps at SS | Same |
+| Slew | 320 ps | pass | 122 pins over at SS, worst 439 ps, on SE pins of clock gate copies (`scan_en` tree) | Same; repair before routing met a 20% margin on estimated wires |
+| DRC (judged rules), LVS | none | 42,502 V1.M2.EN.2 markers, 21 M2 stubs lost from the GDS | pass (drc 3 of 3, lvs 7 of 7) | Run 25's came from extraction inside the routing session, which rewrites every net's wires; the ECO round now extracts in a child session, and run 26 has no round |
 
-Run 25 closes the slew, port buffer and grid misses of run 23 and takes
-setup from -29.4 to -9.8 ps and hold from -36.2 to -3.8 ps. Its ECO round
-(in the detailed routing session) took the routed layout from -88.1 ps of
-setup, -28.1 ps of hold and 248 slew misses (flow's extraction) to 0 slew
-misses and hold met; the second detailed route converged to no violation
-in 32 minutes, but its wires break a via enclosure rule that the router
-does not see and leave stubs that the GDS loses. `make -k checks` on its
-build passed every check. The layout pictures of its final stage are
-runs/img/run25_final_*.jpg.
+Run 26 brings the status path mend to the layout: the bench, with its new
+`status_order` run, gate-level simulation and equivalence pass on its
+netlists. Without the ECO round its layout keeps the misses that repair
+before routing could not see on estimated wires. The cause of run 25's
+DRC and LVS failures was found and mended, and the cause of run 26's stop
+was shown on a small test design and mended, but the round has not yet
+run on this block with either mend. The layout pictures of run 26's final
+stage are runs/img/run26_final_*.jpg.
 
 What is open and what comes next:
 
-* drc and lvs: find why the second detailed route, in the same session
-  after the incremental global route, leaves M2 ends without enclosure of
-  V1 where the first route does not (its database before the ECO,
-  `5_2_route_before_eco.odb`, is kept in the build); until then the ECO
-  round costs the layout its DRC.
-* slack: a second ECO round, or a setup and hold margin in the round, for
-  the changes that the router's second pass brings.
-* clocks: a leaf step that splits wide leaves, not only far sinks.
+* Run the ECO round again (`FLOW_ECO=1`): it now extracts in a child
+  session and keeps every buffer in setup repair. Judge it on the routed
+  database in a session of its own if the same-session route stops again.
+* Clocks: a leaf step that splits wide leaves, not only far sinks.
 * ir: a VSS strap for the bottom rows beside the VDD one, and fewer hold
   cells at the `s_rsp_` capture registers.
-* The stitch marks the `scan_in` buffers don't-touch, and the tree stage's
-  hold repair then stops with RSZ-3009 (run 25); the ECO round clears the
-  mark, the stitch does not yet.
-* Hold cells: 6,030 HB4xp67 and 78 BUFx2 in run 25, against the few
-  thousand aimed at.
+* Hold cells: 7,303 HB4xp67 after global routing in run 26, against the
+  few thousand aimed at.
 
 ## Release 1.0
 
