@@ -197,6 +197,11 @@ which the ECO round would have repaired on routed wires; the flow's own
 reading of the same layout was -41.9 ps of setup and 122 slew misses
 before the round.
 
+``make -k checks`` on run 26's build, run beside the sign-off run,
+passed every check: check-xprop on the synthesized and final netlists,
+SLVT 6.65%, grid track shares, layers, utilization 42.78%, scan (40
+chains, 771 shift cycles, 2,560 bits, none wrong).
+
 At hand-in (22:40 UTC), clocks, routing, ir, power, sdc, constrained,
 exceptions, levels, goals, faults and record had not reported; the two
 single-thread timing audits (func and shift at SS) had been running since
