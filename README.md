@@ -24,7 +24,9 @@ default. Its sign-off run had not ended at hand-in: clocks, routing, ir,
 power, the timing audits and the rest were still going, so its verdict
 line and runs/signoff.csv are not yet written. The checks that had ended
 found only misses on the pending list: slack and electrical are open,
-and drc and lvs pass.
+and drc and lvs pass. The latest whole sign-off run stays run 21
+(runs/run20_hold.rst), whose figures the table under Targets and results
+gives.
 
 | Miss | Limit | Run 25 (de00387, with the ECO round, partial) | Run 26 (sign-off, partial) | Cause |
 | --- | --- | --- | --- | --- |
