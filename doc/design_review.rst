@@ -276,9 +276,11 @@ Runs are named by their ``+test=`` argument in the testbench.
        patched copy, not a sign-off run. Run 25's sign-off VSS solve reads
        4.24% (29.7 mV) on the bottom row at x = 406 um, under the s_rsp_
        capture logic and its hold cells; the bottom rows have a VDD strap of
-       their own and no VSS one.
-     - Sign-off IR check of runs 18 and 21; ir check on run 23's patched
-       database; VSS solve of run 25 (open)
+       their own and no VSS one. Run 26, on the same grid with the hold
+       cells placed by the tree stage's hold repair, reads 2.74% on VDD
+       and 2.57% on VSS in its whole sign-off run.
+     - Sign-off IR check of runs 18, 21 and 26; ir check on run 23's
+       patched database; VSS solve of run 25 (closed)
    * - C8
      - ``check-util`` had no bound, so it could not fail.
      - Low

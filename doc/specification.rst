@@ -515,7 +515,7 @@ The number of builders moves the size most, by about 1,100 cells a
 builder. It may be 8 to 15, the upper bound coming from the throughput
 budget above. This build uses 8, the count nearest to the requirements'
 estimate of about 50,000 instances before scan. Synthesis at 8 builders
-gives 123,618 cells and 35,358 um2 (run 26), about 2.5 times the estimate
+gives 123,601 cells besides the 17 SRAM macros (run 26), about 2.5 times the estimate
 and 24% over the sign-off setting of 100,000 cells, within the sign-off
 bar of 1.5 times that setting. The block misses both, because the
 estimate leaves out the wide state that the rate needs (flush queue

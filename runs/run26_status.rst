@@ -85,7 +85,8 @@ Stage times at 12 threads: Yosys 5.0 minutes, floorplan 1.4, power grid
 0.5, global placement 14.0, resizing 1.9, detailed placement 3.1, tree
 28.2, global routing stage 14.8.
 
-Synthesis gives 123,618 cells and 35,358 um2 (run 25: 123,755).
+Synthesis gives 123,618 cells with the 17 SRAM macros, 123,601 without
+(run 25: 123,755 in sign-off's count).
 
 The leaf step moved 9 sinks (clock gate copies 58 to 84 um from their
 leaf buffers). The port register step left the core_clk port registers
@@ -202,7 +203,32 @@ passed every check: check-xprop on the synthesized and final netlists,
 SLVT 6.65%, grid track shares, layers, utilization 42.78%, scan (40
 chains, 771 shift cycles, 2,560 bits, none wrong).
 
-At hand-in (22:40 UTC), clocks, routing, ir, power, sdc, constrained,
-exceptions, levels, goals, faults and record had not reported; the two
-single-thread timing audits (func and shift at SS) had been running since
-20:28. So run 26 has no verdict line yet.
+The run ended at 21:52 UTC in SIGNOFF FAIL:
+
+.. code-block:: text
+
+   PASS  power (175.5 mW at TT, 110.5 mW in the SRAMs, estimate),
+         routing (7: no open, short or rule violation, 1,941,460 um),
+         goals (3), and those above
+   FAIL  ir  2 of 3 items passed
+         drop/VSS  2.57% (18 mV at return bank 5's SRAM)
+         drop/VDD  2.74% (19.2 mV at return bank 2's SRAM)
+         pending/* nothing fails under the pending row alderney_ave:ir:
+                   remove the row
+   ERROR sdc, exceptions, constrained
+         run: openroad had not finished after 60 minutes
+         (timing/func/SS/audit.log)
+   OPEN  clocks  the same time-out, under its pending row
+   SIGNOFF FAIL alderney_ave (not signed off): 21 passed; failed: ir, sdc,
+         constrained, exceptions; open: slack, clocks, electrical
+
+The ir row came from run 25's reading; run 26 meets the drop limit on
+both rails, so the row was wrong and is removed. The timing audits that
+sdc, exceptions and constrained read (one thread per mode at SS) were
+still writing ``audit.tsv`` at 69,000 lines a mode when the 60-minute
+time-out ended them, so those checks and clocks have no figures for run
+26. The sign-off configuration now sets ``patience = 3``, and a run of
+those checks alone with it (``--only lock,sdc,exceptions,constrained,clocks
+-j 4``) was started at 21:42 UTC on the same build; it had not ended at
+hand-in. The ``--record`` figures are in runs/signoff.csv (setup -40.7
+ps, hold -21.8 ps, 123,601 synthesized cells, 175.5 mW).

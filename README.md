@@ -20,20 +20,22 @@ signoff FLOW_ECO=0 SIGNOFF_FLAGS=--record FLOW_THREADS=12
 SIGNOFF_THREADS=14` (runs/run26_status.rst). Its ECO round stopped the
 detailed routing session with signal 11, so its layout is the first
 detailed route, which is what the stage gives with `FLOW_ECO=0`, now the
-default. Its sign-off run had not ended at hand-in: clocks, routing, ir,
-power, the timing audits and the rest were still going, so its verdict
-line and runs/signoff.csv are not yet written. The checks that had ended
-found only misses on the pending list: slack and electrical are open,
-and drc and lvs pass. The latest whole sign-off run stays run 21
-(runs/run20_hold.rst), whose figures the table under Targets and results
-gives.
+default. Its whole sign-off run ended in SIGNOFF FAIL: 21 checks pass,
+among them bench, gatesim, equiv, mutants, coverage, drc, lvs, routing,
+grid, ir (VDD 2.74%, VSS 2.57%) and power; slack and electrical fail as
+the pending list says; sdc, exceptions and constrained ended in ERROR,
+because their single-thread timing audits ran past the 60-minute
+time-out, and clocks could not report for the same reason (the
+configuration now sets `patience = 3`); and ir failed only because its
+pending row, set from run 25, no longer holds.
 
-| Miss | Limit | Run 25 (de00387, with the ECO round, partial) | Run 26 (sign-off, partial) | Cause |
+| Miss | Limit | Run 25 (de00387, with the ECO round, partial) | Run 26 (whole sign-off) | Cause |
 | --- | --- | --- | --- | --- |
 | Setup at SS | no violation | -9.8 ps, 1 endpoint | -40.7 ps, 45 endpoints (0.63 ns), `s_rsp_data[451]` to `u_scatter.stage_data[451]` | No repair on routed wires: the first route as it stands |
 | Hold, func | no violation | -1.6 ps at FF, 8 endpoints | -16.1 ps at FF (71 endpoints, SRAM `addr_in` of request bank 1), -0.5 ps at TT | Same |
 | Hold, shift | no violation | -3.8 ps at FF, 11 endpoints | -21.8 ps at FF (137 endpoints, scan hops between batch table slots), -12.9 ps at TT, -7.8 ps at SS | Same |
 | Slew | 320 ps | pass | 122 pins over at SS, worst 439 ps, on SE pins of clock gate copies (`scan_en` tree) | Same; repair before routing met a 20% margin on estimated wires |
+| Clock pin slew | at most 60 ps at TT | about 94 ps on 7 pins (flow's extraction) | not reported by sign-off (audit time-out); 86 to 89 ps on 3 pins in the flow's extraction | Leaves spread wider than the leaf step sees: it moves only sinks more than 50 um from their buffer |
 | DRC (judged rules), LVS | none | 42,502 V1.M2.EN.2 markers, 21 M2 stubs lost from the GDS | pass (drc 3 of 3, lvs 7 of 7) | Run 25's came from extraction inside the routing session, which rewrites every net's wires; the ECO round now extracts in a child session, and run 26 has no round |
 
 Run 26 brings the status path mend to the layout: the bench, with its new
@@ -51,8 +53,9 @@ What is open and what comes next:
   session and keeps every buffer in setup repair. Judge it on the routed
   database in a session of its own if the same-session route stops again.
 * Clocks: a leaf step that splits wide leaves, not only far sinks.
-* ir: a VSS strap for the bottom rows beside the VDD one, and fewer hold
-  cells at the `s_rsp_` capture registers.
+* sdc, exceptions, constrained and clocks: run again with `patience = 3`
+  (run 26's audits did not end in 60 minutes).
+* ir passes in run 26 with little margin (VDD 2.74% against 3%).
 * Hold cells: 7,303 HB4xp67 after global routing in run 26, against the
   few thousand aimed at.
 
@@ -94,36 +97,37 @@ a locked goal (`die_area_um2`) and does not change.
 Each figure comes from the whole sign-off run of the build named at the
 column's head, unless the source column names a project check or a stage.
 Release 1.0 is run 18 at commit fd8e04b (continued from run 17's tree,
-runs/run17_release.rst); run 21 is commit 20e9f1c (runs/run20_hold.rst).
-The project checks of run 21 are `make -k checks` on its build.
+runs/run17_release.rst); run 26 is the first route of commit ff462a3,
+signed off at 5f527ad (runs/run26_status.rst). The project checks of run
+26 are `make -k checks` on its build.
 
-| Target | Limit | Release 1.0 (run 18) | Run 21 | Source |
+| Target | Limit | Release 1.0 (run 18) | Run 26 | Source |
 | --- | --- | --- | --- | --- |
 | Host cycles per batch, sustained | at most 16.0 | 16.000 | 16.000 | sign-off bench, `+test=workload` |
 | Host cycles per batch, worst destination mix | at most 16.0 | 16.000 | 16.000 | sign-off bench, `+test=worstmix` |
 | Response to first result line | at most 9 core cycles | 9 | 9 | sign-off bench, `+test=latency` |
-| Mutants caught | 85% and 70% (control) | 29 of 30 and 17 of 20 | 29 of 30 and 17 of 20 | sign-off mutants |
+| Mutants caught | 85% and 70% (control) | 29 of 30 and 17 of 20 | 28 of 30 and 17 of 20 | sign-off mutants |
 | RTL coverage | 90% lines and branches | 100% and 100% | 100% and 100% | sign-off coverage |
 | Gate-level simulation, equivalence | pass | pass | pass | sign-off gatesim, equiv |
-| Setup at SS, routed and extracted | no violation | -139 ps, 66 endpoints | -85.7 ps, 51 endpoints | sign-off slack |
-| Hold at SS, TT and FF, func | no violation | -29, -48 and -58 ps | -10.7, -12.5 and -34.8 ps | sign-off slack |
-| Hold at SS, TT and FF, shift | no violation | -66, -60 and -59 ps | -27.4, -24.8 and -34.8 ps | sign-off slack |
-| Slew | 320 ps | 732 pins over at SS, worst 614 ps | 382 pins over at SS, worst 596 ps | sign-off electrical |
-| Port buffers | a buffer on every digital port | pass | 40 `scan_out` ports without | sign-off electrical |
-| Port register skew, core_clk | within 45.45 ps of the mean | 76.0 ps at SS, 164 of 2,213 registers over | 39.9 ps | sign-off clocks |
-| Clock pin slew | at most 60 ps | 106.8 ps at TT on 2 pins | 112.7 ps at TT on 4 pins | sign-off clocks |
-| Static IR drop | 3% per rail | 3.85% VDD, 2.90% VSS | 3.84% VDD, VSS within | sign-off ir |
+| Setup at SS, routed and extracted | no violation | -139 ps, 66 endpoints | -40.7 ps, 45 endpoints | sign-off slack |
+| Hold at SS, TT and FF, func | no violation | -29, -48 and -58 ps | met, -0.5 and -16.1 ps | sign-off slack |
+| Hold at SS, TT and FF, shift | no violation | -66, -60 and -59 ps | -7.8, -12.9 and -21.8 ps | sign-off slack |
+| Slew | 320 ps | 732 pins over at SS, worst 614 ps | 122 pins over at SS, worst 439 ps | sign-off electrical |
+| Port buffers | a buffer on every digital port | pass | pass | sign-off electrical |
+| Port register skew, core_clk | within 45.45 ps of the mean | 76.0 ps at SS, 164 of 2,213 registers over | not reported (audit time-out); -24.6 to +29.4 ps at SS after the tree | sign-off clocks |
+| Clock pin slew | at most 60 ps | 106.8 ps at TT on 2 pins | not reported (audit time-out); 86 to 89 ps on 3 pins, flow's extraction | sign-off clocks |
+| Static IR drop | 3% per rail | 3.85% VDD, 2.90% VSS | 2.74% VDD, 2.57% VSS | sign-off ir |
 | Routing | no violation, short or open | none | none | sign-off routing |
 | DRC (judged rules), LVS shorts and opens | none | none | none | sign-off drc, lvs |
 | Die area | at most 90,784 um2 | 90,783 um2 | 90,783 um2 | sign-off goals |
-| Power, workload window | none given | 178.3 mW, 110.5 mW in the SRAMs (estimate) | 175.9 mW, 110.5 mW in the SRAMs (estimate) | sign-off power |
-| Instances | about 50,000 before scan (estimate); 100,000 cells (sign-off setting), 150,000 at most (sign-off bar) | 123,755 after synthesis, a miss of the estimate and the setting, within the bar | 123,755 after synthesis, a miss of the estimate and the setting, within the bar | sign-off size |
+| Power, workload window | none given | 178.3 mW, 110.5 mW in the SRAMs (estimate) | 175.5 mW, 110.5 mW in the SRAMs (estimate) | sign-off power |
+| Instances | about 50,000 before scan (estimate); 100,000 cells (sign-off setting), 150,000 at most (sign-off bar) | 123,755 after synthesis, a miss of the estimate and the setting, within the bar | 123,601 after synthesis, a miss of the estimate and the setting, within the bar | sign-off size |
 | Utilization at floorplan | at most 48% | 42.78% | 42.78% | `make check-util` |
-| SLVT share | at most 28% | 6.33% | 6.70% | `make check-vt` |
+| SLVT share | at most 28% | 6.33% | 6.65% | `make check-vt` |
 | Grid track shares | M7 25%, M4 to M6 10% | pass | pass | `make check-grid` |
 | Four-state check after reset | no unknown control output, `scan_out` 0 | `scan_out` unknown | pass | `make check-xprop` |
 | Scan chains | at most about 800 flops | 40 chains of 645 to 707 | 40 chains, 771 shifts, no wrong bit | `make check-scan` |
-| Hold cells after the tree | a few thousand | 14,825 buffers (run 17's tree) | 6,316 (6,275 HB4xp67) | tree stage, counted in the database |
+| Hold cells after the tree | a few thousand | 14,825 buffers (run 17's tree) | 7,236 HB4xp67 | tree stage, counted in the database |
 
 The instance count misses the requirements' estimate and the sign-off
 setting because the estimate leaves out the wide state that the rate
