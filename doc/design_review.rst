@@ -274,7 +274,7 @@ Runs are named by their ``+test=`` argument in the testbench.
        those 80 supply pins tied by hand, sign-off's ir check reads 2.73% on
        VDD and 2.58% on VSS (runs/run23_eco.rst). That is a reading of a
        patched copy, not a sign-off run. Run 25's sign-off VSS solve reads
-       4.24% (29.7 mV) on the bottom row at x = 406 um, under the s_rsp_
+       4.24% (29.7 mV) on the bottom row at x = 406 um, under the ``s_rsp_``
        capture logic and its hold cells; the bottom rows have a VDD strap of
        their own and no VSS one. Run 26, on the same grid with the hold
        cells placed by the tree stage's hold repair, reads 2.74% on VDD
